@@ -92,7 +92,8 @@ lane. The ports toward the top are these.
 Port                  Dir    Width  Function
 ====================  =====  =====  ==========================================================
 lane_credit           out    1      Credit pulse and link-down level of the lane
-scan_in, scan_out     in/out 3      Chains 0 core, 1 lane, 2 ring
+scan_in               in     3      Chains 0 core, 1 lane, 2 ring
+scan_out              out    3      Chains 0 core, 1 lane, 2 ring
 xbs_req               out    1      Head burst of the lane queue is complete and requests
 xbs_dest              out    3      Channel that the head burst requests
 xbs_grant             in     1      Crossbar grant, one cycle
@@ -161,7 +162,7 @@ credit count and sends training beats until credits return.
 
 Credits that are due are kept in a count and sent one per two cycles. The
 credit of a burst is due at the edge at which its last beat is put on
-``xbs_beat`` (edge g+4 of section 5.1). A burst whose channel is out of range
+``xbs_beat`` (edge g+4 of section 4.1). A burst whose channel is out of range
 is discarded at the head of the lane queue, counts in ``BAD_CHANNEL``, and its
 credit is due when it is discarded.
 
@@ -284,10 +285,10 @@ Command with no burst at its deadline              Miss (``MISS``). A burst of t
                                                    live for the next command of the key.
 Live burst that no command takes                   Retired between 256 and 384 cycles after its report. Its slot
                                                    is freed and ``STALE`` counts.
-Command whose burst would overlap the previous     Its first half beat would be within 7 cycles of that of a
-burst on the same port                             burst already scheduled on the port: the command is dropped
-                                                   before lookup, counts in ``OVERLAP``, and any live burst of
-                                                   its key stays live.
+Command whose burst would overlap another on the   Its first half beat would be within 7 cycles of that of a
+same port                                          command already scheduled on the port, matched or waiting.
+                                                   The command is dropped before lookup, counts in
+                                                   ``OVERLAP``, and any live burst of its key stays live.
 Two reads on the channel's read port in one cycle  Cannot occur. Pseudo-channel 0 reads on even cycles and 1 on
                                                    odd cycles, one beat every two cycles, with a holding
                                                    register in each write port.
@@ -337,7 +338,11 @@ from the ring, performs the access, and sends a response frame with hop count
 0, the register address, the data (read data, or the data written) and a
 status. It passes a request with a nonzero hop count on with the count less
 one, and passes responses unchanged. The node of ``u_chan<i>`` is therefore
-reached with hop count ``i`` and the top node with 8.
+reached with hop count ``i`` and the top node with 8. A request with a larger
+hop count leaves ``ring_out`` with its count reduced by 9. While a node's ring
+side is in reset, ``ring_out_valid`` is low and arriving bytes are dropped.
+A response leaves ``ring_out`` within 40 ring cycles of the request's last
+byte at ``ring_in``.
 
 ======  ====================================================================
 Status  Meaning
@@ -350,8 +355,11 @@ Status  Meaning
 6.2 Partition registers
 -----------------------
 
-Each partition has the registers below, all in the core domain. Counters are
-8 bits wide, stop at 255, and are cleared by any write.
+Each partition has the registers below, all in the core domain. Access ``rw``
+is read and write, ``ro`` read only, and ``wc`` a counter that any write
+clears. Counters are 8 bits wide and stop at 255. A write to a read-only
+register changes nothing and gets status 10. A WL write takes effect for
+commands looked up after its access.
 
 =======  ===========  ======  =======  ============================================
 Address  Name         Access  Reset    Contents
@@ -361,11 +369,11 @@ Address  Name         Access  Reset    Contents
 0x01     WL1          rw      8        Stack 1
 0x02     WL2          rw      8        Stack 2
 0x03     WL3          rw      8        Stack 3
-0x04     MISS         rc      0        Commands with no burst at their deadline
-0x05     OVERLAP      rc      0        Commands dropped for overlap on their port
+0x04     MISS         wc      0        Commands with no burst at their deadline
+0x05     OVERLAP      wc      0        Commands dropped for overlap on their port
 0x06     TAG_ERROR    rc      0        Staging reads with a wrong routing tag
-0x07     REPLACED     rc      0        Live bursts replaced by a newer one of the key
-0x08     STALE        rc      0        Live bursts retired unused
+0x07     REPLACED     wc      0        Live bursts replaced by a newer one of the key
+0x08     STALE        wc      0        Live bursts retired unused
 0x09     BAD_CHANNEL  rc      0        Bursts with a channel out of range
 0x0A     TRAIN_ERROR  rc      0        Training beats on a lane that is up
 0x0B     LANE_STATUS  ro      0        [0] lane up
@@ -380,7 +388,7 @@ Address  Name         Access  Reset    Contents
 =======  ===========  ======  =======  ============================================
 0x00     ID           ro      0x5744   Block identity
 0x01     SCRATCH      rw      0        16 bits
-0x02     GRANTS       rc      0        Crossbar grants of all outputs, 16 bits,
+0x02     GRANTS       wc      0        Crossbar grants of all outputs, 16 bits,
                                        wrapping
 =======  ===========  ======  =======  ============================================
 
@@ -388,10 +396,28 @@ Address  Name         Access  Reset    Contents
 ========
 
 Each reset pin is asserted asynchronously into the reset synchronizer of its
-domain at each level, and both its assertion and its release reach the logic
-on clock edges of that domain. A reset must be held low for at least 16
-cycles of the slowest clock that it reaches, with every clock running. While
-``scan_mode`` is high, the reset pins reach the logic directly.
+domain at each level. The synchronizer's output asserts at the second and
+releases at the fourth rising edge of its clock after the pin changes, so both
+edges reach the logic on clock edges of that domain. While ``scan_mode`` is
+high, the reset pins reach the logic directly. Each reset must be held low,
+with every clock running, for at least the time below.
+
+============  =========================================
+Reset         Minimum low time
+============  =========================================
+core_rst_n    16 core cycles and 16 cycles of each lane clock
+lane_rst_n    16 cycles of its lane clock and 16 core cycles
+ring_rst_n    16 ring cycles
+============  =========================================
+
+A command sampled at the fifth rising core edge after ``core_rst_n`` rises, or
+later, is accepted. A ring byte sampled at the fifth rising ring edge after
+``ring_rst_n`` rises, or later, is accepted. A lane accepts beats again once
+both sides of its elastic buffer have left reset, at most 12 cycles after the
+later of its two resets rises. The host sends training beats from the first
+cycle after the reset and keeps sending them until credits return.
+
+The effect of each reset alone is given below.
 
 ============  =====================================================================
 Reset         Effect
@@ -399,19 +425,23 @@ Reset         Effect
 core_rst_n    Empties every table, slot pool, queue, schedule and elastic buffer,
               discards every staged burst, sets WL0 to WL3 to 8 and the counters
               to 0, holds every lane's capture side in reset and takes every lane
-              down. Commands are not accepted and ``lane_credit`` is high. The
-              pass-through stages are not reset.
+              down. Commands are not accepted, ``lane_credit`` is high and
+              ``wp_valid`` is low. The pass-through stages are not reset.
 lane_rst_n    A burst of that lane already granted is completed and its credit
               and every other credit due are sent, each followed by a low cycle.
               The lane then goes down, its elastic buffer and lane queue are
               emptied, and beats are not accepted. Other lanes and the channel's
               release are not affected.
 ring_rst_n    Clears the frame logic of every ring node. Registers in the core
-              domain keep their values. A request in progress gets no response.
+              domain keep their values. A request in progress gets no response,
+              and a write already handed to the core domain may or may not be
+              performed.
 ============  =====================================================================
 
 After a lane reset the host resends exactly the bursts whose credits it has
-not received.
+not received. A core reset loses every staged burst, including those whose
+credits the host has received. The host learns of it from link-down on every
+lane, and commands for those bursts count as misses.
 
 The two sides of each elastic buffer leave reset together. A lane's core side
 is held in reset while either reset is asserted, and its lane side clears its
