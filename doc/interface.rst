@@ -150,8 +150,9 @@ bits).
 A lane is down after its own reset or a core reset. While down, the lane
 discards data beats and ``lane_credit`` is held high. The first training beat
 that reaches the core side of a down lane makes it up, and the lane then
-returns 5 credits. A training beat on a lane that is up is discarded and
-counts in ``TRAIN_ERROR``. It does not change the burst framing.
+returns 5 credits. Training beats that follow until the first data beat are
+discarded silently. A training beat after a data beat on a lane that is up is
+discarded and counts in ``TRAIN_ERROR``. It does not change the burst framing.
 
 Credits are pulses of one core cycle. Two pulses always have at least one low
 cycle between them, so a high level of two cycles or more means that the
@@ -166,9 +167,10 @@ credit of a burst is due at the edge at which its last beat is put on
 is discarded at the head of the lane queue, counts in ``BAD_CHANNEL``, and its
 credit is due when it is discarded.
 
-Without contention for its channel, a burst's credit pulse starts 13 or 14
-core cycles after the lane clock edge that samples its first beat, depending
-on the phase of the two clocks. At full rate the host has 20 cycles of credit
+Without contention for its channel, a burst's credit pulse starts at the
+14th rising core edge after the lane clock edge that samples its first beat,
+13 to 14 core cycles later depending on the phase of the two clocks. A
+synchronizer that resolves late can add one cycle. At full rate the host has 20 cycles of credit
 (5 bursts of 4 cycles), so it can take about 6 cycles to reuse a credit.
 
 3.3 Lane queue and crossbar beat
@@ -205,7 +207,8 @@ Each crossbar output ``j`` arbitrates among the lanes whose ``xbs_req`` is
 high with ``xbs_dest`` equal to ``j``, round-robin starting after the lane
 granted last. It grants only while partition ``j`` offers a slot
 (``stg_free``). A grant at edge g pulses ``xbs_grant`` of the lane and
-``stg_take`` of channel ``j`` in cycle (g, g+1), and takes the offered slot.
+``stg_take`` of channel ``j`` in cycle (g, g+1), and takes the slot offered
+in that cycle. After a core reset each output serves lane 0 first.
 Output ``j`` grants at most once in four cycles, so its next grant is at edge
 g+4 at the earliest.
 
@@ -219,7 +222,9 @@ burst, so that a lane that always wins sustains one burst per four cycles.
 The output register of channel ``j`` loads beat ``b`` at edge g+2+b, and the
 channel's three SRAMs write it at edge g+3+b into row ``slot * 4 + b``.
 The report register loads at edge g+6 and pulses ``stg_report`` with the slot
-and key of the burst in cycle (g+6, g+7).
+and key of the burst in cycle (g+6, g+7). The key is taken from the routing
+tag of beat 3. For each beat read, ``rel_mismatch`` pulses in cycle (a+3,
+a+4) when the stored tag differs from ``{2'b00, channel, beat, rel_key}``.
 
 4.3 Slots and table entries
 ---------------------------
@@ -246,7 +251,8 @@ and the eight half beats follow on consecutive cycles with ``wp_valid`` high.
 The order of half beats is beat 0 low half, beat 0 high half, beat 1 low half,
 and so on. ``wp_check`` carries the check bits of the half beat on
 ``wp_data``. While ``wp_valid`` is low, ``wp_data`` and ``wp_check`` keep
-their last value.
+their last value. They are not reset and are unknown until the port's first
+half beat.
 
 5.2 Matching
 ------------
@@ -335,8 +341,8 @@ The ring runs from ``ring_in`` through ``u_chan0`` to ``u_chan7`` and then
 the top node to ``ring_out``. Each node passes every byte to its output one
 ring cycle later. A node that receives a request with hop count 0 removes it
 from the ring, performs the access, and sends a response frame with hop count
-0, the register address, the data (read data, or the data written) and a
-status. It passes a request with a nonzero hop count on with the count less
+0, the register address, the data and a status. Bytes of kind 00 are passed
+unchanged. It passes a request with a nonzero hop count on with the count less
 one, and passes responses unchanged. The node of ``u_chan<i>`` is therefore
 reached with hop count ``i`` and the top node with 8. A request with a larger
 hop count leaves ``ring_out`` with its count reduced by 9. While a node's ring
@@ -357,25 +363,27 @@ Status  Meaning
 
 Each partition has the registers below, all in the core domain. Access ``rw``
 is read and write, ``ro`` read only, and ``wc`` a counter that any write
-clears. Counters are 8 bits wide and stop at 255. A write to a read-only
-register changes nothing and gets status 10. A WL write takes effect for
-commands looked up after its access.
+clears. Counters are 8 bits wide and stop at 255. An event in the cycle of
+a clearing write may or may not be counted. A write to a read-only register
+changes nothing and gets status 00. A WL write takes bits [4:0] of the data,
+stores 2 for values below 2, and takes effect for commands looked up after
+its access. A response carries the request's data bytes, except that a read
+that is done carries the register's value.
 
 =======  ===========  ======  =======  ============================================
 Address  Name         Access  Reset    Contents
 =======  ===========  ======  =======  ============================================
-0x00     WL0          rw      8        Write latency of stack 0, 5 bits; writes
-                                       below 2 store 2
+0x00     WL0          rw      8        Write latency of stack 0
 0x01     WL1          rw      8        Stack 1
 0x02     WL2          rw      8        Stack 2
 0x03     WL3          rw      8        Stack 3
 0x04     MISS         wc      0        Commands with no burst at their deadline
 0x05     OVERLAP      wc      0        Commands dropped for overlap on their port
-0x06     TAG_ERROR    rc      0        Staging reads with a wrong routing tag
+0x06     TAG_ERROR    wc      0        Staging reads with a wrong routing tag
 0x07     REPLACED     wc      0        Live bursts replaced by a newer one of the key
 0x08     STALE        wc      0        Live bursts retired unused
-0x09     BAD_CHANNEL  rc      0        Bursts with a channel out of range
-0x0A     TRAIN_ERROR  rc      0        Training beats on a lane that is up
+0x09     BAD_CHANNEL  wc      0        Bursts with a channel out of range
+0x0A     TRAIN_ERROR  wc      0        Training beats on a lane that is up
 0x0B     LANE_STATUS  ro      0        [0] lane up
 0x0C     DEPTH        ro      34       Table entries
 =======  ===========  ======  =======  ============================================
@@ -391,6 +399,8 @@ Address  Name         Access  Reset    Contents
 0x02     GRANTS       wc      0        Crossbar grants of all outputs, 16 bits,
                                        wrapping
 =======  ===========  ======  =======  ============================================
+
+A write to ``ID`` changes nothing and gets status 00.
 
 7 Resets
 ========
