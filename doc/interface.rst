@@ -142,15 +142,18 @@ Bits      Field        Meaning
 
 A burst is four data beats on consecutive lane cycles. The header of its first
 beat routes the whole burst. The key of a burst is ``{sid, pc, tag}`` (9
-bits).
+bits). The host reuses a key only after the credit of the previous burst of
+that key has returned.
 
 3.2 Training and credits
 ------------------------
 
 A lane is down after its own reset or a core reset. While down, the lane
 discards data beats and ``lane_credit`` is held high. The first training beat
-that reaches the core side of a down lane makes it up, and the lane then
-returns 5 credits. Training beats that follow until the first data beat are
+accepted after the reset that reaches the core side of a down lane makes it
+up, and the lane then returns 5 credits. Beats already in the elastic buffer
+when the reset arrives are discarded, so a training beat sent before the reset
+never raises the lane again. Training beats that follow until the first data beat are
 discarded silently. A training beat after a data beat on a lane that is up is
 discarded and counts in ``TRAIN_ERROR``. It does not change the burst framing.
 
@@ -234,8 +237,10 @@ with ``OUTSTANDING`` = 32. A slot is held from the grant to the cycle after its
 last staging read. An entry is reserved at the grant and held until a command
 takes its burst, a newer burst of the same key replaces it, or it is retired
 as stale. ``stg_free`` is high while a slot is free and fewer than
-``OUTSTANDING`` + 2 entries are held. The offered slot changes by the second
-edge after a ``stg_take``.
+``OUTSTANDING`` + 2 entries are held. The offer stays unchanged until it is
+taken. After a ``stg_take`` in cycle (g, g+1), ``stg_free`` is low in cycle
+(g+1, g+2) and the next offer appears at edge g+2. Every held entry also holds
+a slot, so with 34 entries and 32 slots the entry count never stops a grant.
 
 5 Commands and release
 ======================
@@ -264,12 +269,16 @@ The command is looked up in cycle (c+1, c+2). It takes the live burst of its
 key if there is one. If not, it waits, and the first report of its key in
 cycle (c+1, c+2) or later takes it, provided that report's register loads no
 later than edge ``c + WL - 1``. A command that has no burst by then is a miss
-and counts in ``MISS``. Its port stays idle for that burst.
+and counts in ``MISS``. Its port stays idle for that burst. The command takes
+WL at edge c, so a WL write reaches only commands sampled after it.
 
 In terms of the host, a burst's credit pulse starts at edge g+4 and its report
 at edge g+6, so a command sampled at edge ``g + 7 - WL`` or later is in time.
 Because WL is at least 2, a command sampled in the cycle after the credit
-pulse ends is always in time.
+pulse ends is always in time and gets its own burst. A command sampled before
+its burst is reported takes any older live burst of its key, such as one left
+live after a miss. A live burst is retired as stale 257 to 384 cycles after
+its report, which bounds the lag from the other side.
 
 5.3 Requests that meet
 ----------------------
@@ -281,18 +290,22 @@ or resource.
 Case                                               Outcome
 =================================================  ==============================================================
 Report and lookup of the same key in one cycle     The lookup is taken first. A live burst goes to the command,
-                                                   and the reported burst then becomes live. With no live
-                                                   burst, the reported burst goes to the command.
+                                                   and the reported burst then becomes live without counting
+                                                   in ``REPLACED``. With no live burst, the reported burst
+                                                   goes to the command, also when a waiting command has the
+                                                   same key.
 Report that matches several waiting commands       It goes to one of them, which one is not specified. The
                                                    others wait for further reports.
 Report of a key that already has a live burst      The new burst replaces the old one, whose slot is freed, and
                                                    ``REPLACED`` counts.
 Command with no burst at its deadline              Miss (``MISS``). A burst of that key reported later stays
                                                    live for the next command of the key.
-Live burst that no command takes                   Retired between 256 and 384 cycles after its report. Its slot
-                                                   is freed and ``STALE`` counts.
+Live burst that no command takes                   Retired 257 to 384 cycles after its report. Its slot is
+                                                   freed and ``STALE`` counts. A lookup or replacement in the
+                                                   cycle of retirement wins over it.
 Command whose burst would overlap another on the   Its first half beat would be within 7 cycles of that of a
-same port                                          command already scheduled on the port, matched or waiting.
+same port                                          command still scheduled on the port, matched or waiting,
+                                                   until its last read or its miss.
                                                    The command is dropped before lookup, counts in
                                                    ``OVERLAP``, and any live burst of its key stays live.
 Two reads on the channel's read port in one cycle  Cannot occur. Pseudo-channel 0 reads on even cycles and 1 on
@@ -314,8 +327,9 @@ command is sampled, the last staging read is issued at most ``L + WL + 12``
 cycles after the grant, the slot is free one cycle later and offered again one
 cycle after that. Full rate therefore needs ``L + WL + 14 <= 128``. An entry
 is held from the grant to the lookup, ``L + 6`` cycles, and is offered again
-one cycle later, so full rate also needs ``L + 7 <= 4 * (OUTSTANDING + 2)``,
-that is L up to 129 with 34 entries. The staging bound binds first. At L = 128
+two cycles later, so full rate also needs ``L + 8 <= 4 * (OUTSTANDING + 2)``,
+that is L up to 128 with 34 entries. Every held entry also holds a slot, so
+the staging bound binds first. At L = 128
 and WL = 8 a channel runs at about 128 / 150 of full rate.
 
 6 Register ring
