@@ -84,8 +84,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - An entry held from the grant gives lag 122 with 32 entries and 90
        with 24, not 128 and 96.
      - moderate
-     - The entry bound L + 7 <= 4 x entries is stated for the chosen
-       depth.
+     - The entry bound L + 8 <= 4 x entries is stated, and the table has
+       ``OUTSTANDING`` + 2 entries.
      - entries
    * - R9
      - A core reset alone clears both pass-through stages and loses the
@@ -126,7 +126,7 @@ The findings, their fixes and the runs that cover them are listed below.
        until the channel blocks.
      - serious
      - One live burst per key, a newer one replacing it (``REPLACED``), and
-       a live burst not taken within 256 to 384 cycles retired (``STALE``)
+       a live burst not taken within 257 to 384 cycles retired (``STALE``)
      - errors
    * - R15
      - After a lane reset the host cannot tell which uncredited bursts were
@@ -134,7 +134,9 @@ The findings, their fixes and the runs that cover them are listed below.
      - serious
      - Every credit due is sent, each followed by a low cycle, before the
        lane goes down, and the host resends the bursts it holds no credit
-       for.
+       for. Only a training beat accepted after the reset raises the lane.
+       Training beats that trail the first credit are discarded silently,
+       and only one after a data beat counts in ``TRAIN_ERROR``.
      - lane_reset
    * - R16
      - A lane reset reaches running core logic asynchronously and can leave
@@ -144,11 +146,13 @@ The findings, their fixes and the runs that cover them are listed below.
        plain flops, so assertion is synchronous as well.
      - lane_reset, crossings check
    * - R17
-     - A table of 24 entries gives L <= 89 and cannot hold full rate at
+     - A table of 24 entries gives L <= 88 and cannot hold full rate at
        the required lag of 96.
      - moderate
-     - The table is built with ``OUTSTANDING`` + 2 entries, giving L <= 97
-       at a depth of 24.
+     - The table has ``OUTSTANDING`` + 2 entries, and a depth of 24 would
+       have needed exactly 26. The depth chosen at trial synthesis is 32.
+       Every held entry also holds one of the 32 slots, so its 34 entries
+       never stop a grant and the staging bound binds.
      - entries
    * - R18
      - The top IR-drop run had no load for the eight partitions, so the
@@ -157,3 +161,6 @@ The findings, their fixes and the runs that cover them are listed below.
      - The top run applies each partition's power from the workload at its
        supply pins, which is the sign-off default for a hardened block.
      - top IR-drop run
+
+The findings of the two protocol models, and the rules decided from them,
+are listed in the Sheepshead-WDS Specification, section 10.3.

@@ -45,9 +45,9 @@ operation.
 ========
 
 Each reset pin is active low and can be asserted and released at any time
-without regard to the others. A reset must be held for at least 16 cycles of
-the slowest clock that it reaches (Interface Specification, section 7). A
-width of 160 ns meets this for every pin. At power-up all three resets are
+without regard to the others. Each reset must be held for the minimum time
+given in the Interface Specification, section 7. A width of 160 ns meets it
+for every pin. At power-up all three resets are
 asserted together with every clock running, and released in any order.
 
 After a core reset every lane is down and must be retrained by its host. The
@@ -195,5 +195,6 @@ The items below are open at hand-off.
    * - SRAM timing and power
      - Rest on the macro's typical-only view and are estimates
    * - Bursts at a core reset
-     - Staged bursts are discarded, credited ones too. The recovery rule for
-       the host and the command source is not yet stated.
+     - Staged bursts are discarded, credited ones too, and their commands
+       count as misses (Interface Specification, section 7). The host learns
+       of it from link-down on every lane.

@@ -51,18 +51,17 @@ once and placed eight times along the south edge as ``u_chan0`` to
 ``sheepshead_wds`` holds the crossbar, the 24 staging SRAMs, the 16 write
 ports, the command port, the pass-through stages and a ring node.
 
-The units and their planned sizes are these. Cell counts are estimates until
-the first synthesis.
+The units and their planned sizes are these. Cell counts are estimates.
 
 ==============  ================  ==========  =========================================================  ======
 Level           Unit              Clock       Function                                                   Cells
 ==============  ================  ==========  =========================================================  ======
 wds_chan        lane capture      lane        Input registers at the lane pins                              600
-wds_chan        elastic buffer    lane, core  8 entries of 161 bits, Gray pointers, training alignment    3,500
+wds_chan        elastic buffer    lane, core  8 entries of 142 bits, Gray pointers, training alignment    3,500
 wds_chan        encode and steer  core        Two (72,64) encoders, header decode, routing tag            2,000
 wds_chan        lane queue        core        12 beats (three bursts) of 160 bits, whole-burst request    5,000
 wds_chan        credit return     core        Burst credits, 5 after training, link-down level              100
-wds_chan        release           core        Slot pool, outstanding-write table, schedule, reads         6,000
+wds_chan        release           core        Slot pool, 34-entry table, two schedules of 5, reads        6,000
 wds_chan        ring node         ring, core  Frame handling, handshake to the core-domain registers        800
 sheepshead_wds  command port      core        East port registers, one stage to each partition              400
 sheepshead_wds  crossbar          core        Burst-granular 8x8 of 160 bits, round-robin per output      9,000
@@ -72,8 +71,10 @@ sheepshead_wds  pass-through      core        Two register stages of 257 bits   
 sheepshead_wds  ring node         ring, core  Block identity and crossbar grant count                       300
 ==============  ================  ==========  =========================================================  ======
 
-The partition's units add up to 18,000 logic cells, which become about
-20,000 placed cells with scan, hold and clock-tree buffers. The top's units
+The partition's units were planned at 18,000 logic cells, to become about
+20,000 placed cells with scan, hold and clock-tree buffers. The result of
+the partition's trial synthesis is given with the table depth that it set
+(section 5.3). The top's units
 add up to 15,300 logic cells. Hold buffers on its 1,664 timed SRAM inputs,
 scan-shift hold buffers and 1,300 to 2,600 repeaters on the crossbar wires
 bring the top to 20,000 to 24,500 placed cells, against 18,000 in the
@@ -122,8 +123,9 @@ last beat the top reports the slot and key to the channel's release unit.
 The stages after the grant are listed below, with the grant at core edge g.
 The path from the lane pins to the grant takes a varying time, because it
 crosses clocks and waits for the whole burst. Without contention the credit
-pulse leaves 13 or 14 core cycles after the lane edge that samples the first
-beat.
+pulse starts at the 14th rising core edge after the lane edge that samples
+the first beat, 13 to 15 cycles later depending on the phase of the two
+clocks and on the synchronizer (Interface Specification, section 3.2).
 
 =====================  ==================  ==============================================
 Stage                  Edge                Action
@@ -140,14 +142,26 @@ report                 g+6                 Slot and key reported to the release 
 -----------
 
 The command port registers the notice at the east edge and passes it to the
-partition's input register one cycle later. The outstanding-write table
-matches the key, and the schedule places the burst on its pseudo-channel's
-timing wheel at ``c + WL``. A command that finds no burst waits in its wheel
-position and is compared with every written-burst report until its deadline.
-Only then is it a miss. The read sequencer reads the four beats two cycles
-apart, on even cycles for pseudo-channel 0 and odd cycles for pseudo-channel
-1, and the write port sends each beat as two half beats through a one-beat
-holding register.
+partition's input register one cycle later. In the next cycle the command
+is checked against the schedule of its pseudo-channel and dropped if its due
+time ``T = c + WL`` is within 7 cycles of a held schedule entry. Otherwise
+the table is searched for a live burst of its key. The report arriving in
+the same cycle is compared with the command as well, because that burst is
+not yet in the table, and it goes to the command when the table has no live
+burst of the key. The schedule entry is then written with the slot of the
+burst found, or as a waiting entry.
+
+Any other report goes first to a waiting entry of its key, provided the
+report register loads by edge ``T - 1`` of that entry. With none, it
+replaces a live burst of its key in the table, and with none of those it
+takes a new table entry. A waiting entry that has no burst at T is a miss
+and is cleared.
+
+The read sequencer of each pseudo-channel issues the first read at T+1 or
+T+2, on even cycles for pseudo-channel 0 and odd cycles for pseudo-channel
+1, and the other three reads two cycles apart. The slot is freed at a+7,
+with a the edge of the first read. The write port sends each beat as two
+half beats through a one-beat holding register.
 
 The stages of a command sampled at edge c are these.
 
@@ -156,14 +170,27 @@ Stage                  Edge                Action
 =====================  ==================  ==============================================
 command port           c                   Notice registered at the east edge
 partition input        c+1                 Notice registered in the partition
-lookup                 c+1 to c+2          Table search and comparison with the report
-deadline               c+WL-1              Latest report that a waiting command can take
-staging reads          up to c+WL+8        Four reads, two cycles apart
-first half beat        c+WL+5              On the pins, eight half beats to c+WL+12
+lookup                 c+1 to c+2          Overlap check, table search, report bypass
+schedule entry         c+2                 Written matched or waiting
+deadline               T-1                 Latest report that a waiting entry can take
+first staging read     a = T+1 or T+2      By the parity of the pseudo-channel
+last staging read      a+6                 At T+8 at the latest
+slot free              a+7                 Slot returned to the pool
+first half beat        T+5                 On the pins, eight half beats to T+12
 =====================  ==================  ==============================================
 
 With these stages the release latency D is 5 cycles with no cycle spare, and
 the write latency of a stack must be at least 2.
+
+3.3 Schedule depth
+------------------
+
+Each pseudo-channel's schedule has five entries. An entry is written at
+edge t = c+2 with T at most t+29, because WL is at most 31, and it is
+cleared by edge T+8. The entries held when it is written therefore have due
+times between t-8 and t+29. The overlap drop keeps every two of them at
+least 8 cycles apart, so at most five due times fit in those 38 cycles and
+the schedule never fills.
 
 4 Clocks, modes and resets
 ==========================
@@ -211,6 +238,7 @@ lane to core             Elastic buffer of 8 entries. The Gray write pointer pas
 core to lane             Gray read pointer of the elastic buffer through ``wds_sync``
 ring to core and back    Request and acknowledge handshake through ``wds_sync``, with the
                          address and data held stable while the request is high
+core reset to ring       Core reset level through ``wds_sync`` in each ring node
 reset pins               ``wds_reset_sync`` per domain and level
 =======================  ===================================================================
 
@@ -220,16 +248,22 @@ reset pins               ``wds_reset_sync`` per domain and level
 Each domain has its own active-low reset pin (``core_rst_n``,
 ``lane_rst_n[i]``, ``ring_rst_n``), which enters a reset synchronizer
 ``wds_reset_sync`` of that domain at each level. The pin clears the
-synchronizer's first stages asynchronously, and two plain flops follow them,
-so the logic sees both the assertion and the release on edges of its own
-clock. This keeps a lane reset from arriving in the middle of a cycle of
-running core logic. All other flops have synchronous active-high reset from a
-synchronizer output, because no ASAP7 scan flop has an asynchronous reset.
-While ``scan_mode`` is high the synchronizers are bypassed.
+synchronizer's first two stages asynchronously, and two plain flops follow
+them, so the logic sees both the assertion and the release on edges of its
+own clock. This keeps a lane reset from arriving in the middle of a cycle of
+running core logic. The output asserts at the second and releases at the
+fourth rising edge after the pin changes, and the first command or ring
+byte is taken at the fifth. All other flops have synchronous active-high
+reset from a synchronizer output, because no ASAP7 scan flop has an
+asynchronous reset. While ``scan_mode`` is high the synchronizers are
+bypassed.
 
-The effect of each reset alone is summarized below. The behaviour at the
-ports and the minimum widths are given in the Interface Specification,
-section 7.
+The core and lane resets each reach the other side of the elastic buffer
+through a synchronizer. Their minimum widths therefore count cycles of both
+the core clock and the lane clock, as given with the first transfer accepted
+after each reset in the Interface Specification, section 7.
+
+The effect of each reset alone is summarized below.
 
 .. list-table::
    :header-rows: 1
@@ -243,15 +277,18 @@ section 7.
        slot pools, tables, schedules, read sequencers, crossbar, staging
        registers, write ports and command port. WL0 to WL3 return to 8 and
        the counters to 0. Every lane's capture side is held in reset and
-       every lane goes down.
+       every lane goes down. Every staged burst is lost, also one whose
+       credit the host has received, and its command counts as a miss.
      - Pass-through stages and the ring frame logic
    * - lane_rst_n[i]
      - Both sides of lane i's elastic buffer and its lane queue, after any
        granted burst has finished streaming and the credits due have been
-       sent. Lane i goes down.
+       sent. Lane i goes down. Beats buffered at the reset are discarded,
+       so only a training beat accepted after it raises the lane again.
      - Release of channel i, the other lanes, crossbar and staging
    * - ring_rst_n
-     - Frame logic of every ring node
+     - Frame logic of every ring node. A request in progress gets no
+       response.
      - Write latencies and counters, which are in the core domain
 
 The two sides of each elastic buffer leave reset together. The core side is
@@ -264,6 +301,25 @@ the handshake, so a reset of one domain cannot leave two copies that
 disagree. The pass-through stages have no reset, to avoid losing the
 neighbouring read path's returns during a core reset.
 
+4.4 Register ring
+-----------------
+
+Each ring node passes bytes on one ring cycle later and takes a request
+whose hop count is 0. It holds the address and data in ring-domain
+registers and raises a request level, which reaches the core domain through
+``wds_sync``. The core side performs the access in the first cycle that it
+sees the request and raises the acknowledge, which crosses back. The node
+then sends the response. A request that arrives while the node's copy of the
+core reset is asserted, or that is still pending when it asserts, gets
+status 01 and no access.
+
+A ring reset clears the frame logic but not the core side of the handshake.
+A write whose request has already crossed can therefore be performed while
+its response is lost, and the master cannot tell whether it took effect.
+After a ring reset the node raises a new request only once the acknowledge
+of the previous one has fallen. Frames, status codes, access codes and
+registers are given in the Interface Specification, section 6.
+
 5 Flow control and rates
 ========================
 
@@ -273,8 +329,13 @@ neighbouring read path's returns during a core reset.
 A lane accepts one burst every four cycles, which is 17 GB/s at 1.0625 GHz.
 Credits are counted per burst, and a lane returns 5 after training, for two
 bursts of elastic-buffer entries and three of lane-queue entries. The credit
-loop takes 13 or 14 cycles without contention and 5 credits cover 20 cycles,
+loop takes 13 to 15 cycles without contention and 5 credits cover 20 cycles,
 so the host has about 6 cycles to reuse a credit at full rate.
+
+The host sends training beats until the first credit returns, and some of
+them reach the lane after it is up. Training beats that trail the first
+credit are therefore discarded silently, and only a training beat after a
+data beat counts in ``TRAIN_ERROR``.
 
 The crossbar grants whole bursts, and arbitration for a lane's next burst
 overlaps the beats of the current one. A lane that always wins its output
@@ -288,7 +349,7 @@ block.
 
 The lag L of a command is counted from the edge at which its burst's credit
 pulse starts to the edge at which the command is sampled. Counted from the
-lane edge that samples the first beat, the lag is 13 or 14 cycles longer.
+lane edge that samples the first beat, the lag is 13 to 15 cycles longer.
 
 5.2 Staging slots
 -----------------
@@ -324,36 +385,44 @@ WL     Longest L
 5.3 Table entries
 -----------------
 
-An entry is reserved at the grant and freed when the command takes the burst
-in the lookup cycle, at g + L + 6, and is offered again at g + L + 7. With E
-entries and a grant every four cycles, full rate needs L + 7 <= 4 x E. The
-table is built with E = ``OUTSTANDING`` + 2 entries, because a table of
-``OUTSTANDING`` entries would give L <= 4 x 24 - 7 = 89 at a depth of 24,
-short of the 96 cycles the requirements ask for. The entry bound for each
-depth in the accepted range is listed below.
+An entry is reserved at the grant and freed in the lookup cycle of its
+command, at edge g + L + 6. The offer that counts it as free appears two
+cycles later, at g + L + 8. With E entries and a grant every four cycles,
+full rate therefore needs L + 8 <= 4 x E.
 
-============  =======  =================  =========
-OUTSTANDING   E        4 x E - 7          Longest L
-============  =======  =================  =========
-24            26       104 - 7            97
-28            30       120 - 7            113
-32            34       136 - 7            129
-============  =======  =================  =========
+The depth ``OUTSTANDING`` was chosen at trial synthesis within the accepted
+range of 24 to 32. The partition synthesized at 16,011 cells, 7,621 of them
+in the release unit, which is well below the 20,000 placed cells planned.
+The largest depth was therefore taken, because it comes nearest that figure.
+``OUTSTANDING`` is 32, and the table has ``OUTSTANDING`` + 2 = 34 entries.
 
-At a depth of 24 the entries bind up to WL = 17 and the slots above it, and
-lag 96 holds full rate for WL up to 18. At a depth of 32 the slots bind at
-every write latency.
+The two extra entries were set for the smallest depth. The requirements ask for
+full rate at a lag of 96 with a depth of 24, and a table of 24 entries gives
+only L <= 4 x 24 - 8 = 88. The entries that each end of the range needs for
+its lag are listed below.
+
+=============  ============  ====================
+OUTSTANDING    Lag L         Entries (L + 8) / 4
+=============  ============  ====================
+24             96            26
+32             128           34
+=============  ============  ====================
+
+At the chosen depth the entry bound no longer matters. Every held entry also
+holds a slot, so no more than 32 of the 34 entries are ever held, the entry
+count never stops a grant, and the staging bound L + WL + 14 <= 128 of
+section 5.2 is the one that binds.
 
 5.4 Rate beyond the bounds
 --------------------------
 
-Beyond the bounds a channel runs at the smaller of 128 / (L + WL + 14) and
-4 x E / (L + 7) of full rate. The requirements ask for full rate at lags up
-to 128 cycles with 32 outstanding bursts. The staging size is fixed at three
-128x64 SRAMs per channel, and even the smallest write latency of 2 allows
-only L = 112. At L = 128 and WL = 8 the slots are held 150 cycles and the
-channel runs at 128 / 150 of full rate, about 85%. This shortfall is open
-against the requirement, and the testbench measures the rate at a lag of 128.
+Beyond the staging bound a channel runs at about 128 / (L + WL + 14) of full
+rate. The requirements ask for full rate at lags up to 128 cycles with 32
+outstanding bursts. The staging size is fixed at three 128x64 SRAMs per
+channel, and even the smallest write latency of 2 allows only L = 112. At
+L = 128 and WL = 8 the slots are held 150 cycles and the channel runs at
+128 / 150 of full rate, about 85%. This shortfall is open against the
+requirement, and the testbench measures the rate at a lag of 128.
 
 6 Floorplan
 ===========
@@ -488,7 +557,7 @@ and the top's chain ports pass the partitions' chains through. The chains
 are listed in the Interface Specification, section 1.2.
 
 Register banks with an enable are clock-gated: buffer, queue, table and
-wheel entries, and the crossbar and write-port registers. The gate is the
+schedule entries, and the crossbar and write-port registers. The gate is the
 wrapper ``wds_clock_gate`` around ``ICGx1``, whose test enable is
 ``scan_en``. Synchronizers use the wrapper ``wds_sync``.
 
@@ -531,3 +600,115 @@ range is near 138 ps, so the number of delay cells in each strobe path is
 tuned from the window-and-spread report of the routed top. The strobe cell
 sits in the port's cluster on the same clock leaf as its 73 registers, and
 each path is balanced by hand against them.
+
+10 Protocol models
+==================
+
+The ordering rules of staging and release were model-checked with two rumur
+models before the release RTL was written. ``make model`` runs them outside
+CI. It compiles each verifier with ``-O2 -mcx16`` and fails a model that
+reports an error or runs for more than 300 s. The last complete runs, each
+on 4 threads, are listed below.
+
+========================  ============================  ===========  ========
+Model                     Source                        States       Time
+========================  ============================  ===========  ========
+Message model             ``model/wds_messages.m``      7,224,640    166 s
+Release pipeline model    ``model/wds_release_pipe.m``  1,271,603    223 s
+========================  ============================  ===========  ========
+
+10.1 Message model
+------------------
+
+The message model follows one channel with 2 lanes, 2 slots, 2 table
+entries and 2 keys. Its messages are host credits, training and link-down,
+a lane reset that drains the granted burst and the credits due, whole-burst
+grants, the offer and take of a slot, entry reservations, the report, the
+lookup, waiting commands, a miss at the deadline, replacement and stale
+retirement. A message that a unit does not expect in its state, such as a
+report without a reservation, is an error.
+
+The model checks that a slot has one owner, that an entry is booked once,
+that the host's credits stay within the lane queue, that no burst is
+delivered twice, and that no command gets a burst of another key. A command
+sent after its burst's credit must get exactly that burst. A key has at
+most one live burst, and no command waits while its key has one. As
+liveness, every slot and every credit comes back once the host stops.
+
+Cycle timing, the deadline edge, the overlap drop, the read port, a second
+channel, core reset and the counters are left out. A lane queue holds one
+burst, so the host has one credit per lane instead of five, and only lane 0
+is ever reset. A live burst can be retired as stale at any step unless a
+command of its key is on its way or the host still means to send one. This
+stands for a host that keeps its command lag within the retirement time.
+
+10.2 Release pipeline model
+---------------------------
+
+The release pipeline model is a cycle model of one channel's release, in
+which each step is one rising core edge. It contains the command input
+register, the lookup with its same-cycle report bypass, the overlap drop,
+and the report path to a waiting entry up to T-1, then to replacement, then
+to a new entry. It also contains the deadline and miss, the read sequencer
+(first read at T+1 or T+2 by parity, a beat every two cycles, slot freed at
+a+7), the offer that holds until taken, entry reservations and the stale
+ticks.
+
+The expected burst of each command is computed from a separate statement of
+the matching rules and compared with the pipeline's burst at the first read.
+The model also checks that the channel's read port has one read per cycle,
+that each port reads on its own parity, and that the table holds the live
+burst of every key. As liveness, every slot comes back once commands and
+grants stop.
+
+The top's command port register is left out, because it only delays the
+command. The model is cut to 3 keys, 3 slots, 2 table entries and 2
+schedule entries per pseudo-channel. Two of the keys are on pseudo-channel
+0 with WL 2 and 3, and one is on pseudo-channel 1 with WL 3. A live burst is retired after 2
+age ticks instead of 3, and a tick can come at any edge and ages every entry
+at once. Grants and reports can come closer together than four cycles.
+Two waiting commands of one key never meet at a WL of 3 or less, so the
+choice among several waiting commands is not explored.
+
+10.3 Findings
+-------------
+
+The cases that the models found, or that had to be decided to write them,
+are listed below with the section of the Interface Specification that now
+states each rule. Each case is also a case of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 43 15
+
+   * - Case
+     - Rule
+     - Section
+   * - A training beat in flight across a lane reset could raise the lane
+       before the host saw link-down.
+     - Only a training beat accepted after the reset raises the lane.
+       Beats buffered at the reset are discarded.
+     - 3.2
+   * - A key reused before the credit of its previous burst returned could
+       have its new burst replaced by the older one.
+     - The host reuses a key only after that credit.
+     - 3.1
+   * - A report in the lookup cycle of its command is not yet in the
+       table.
+     - The report is compared with the command in the lookup stage.
+     - 5.3
+   * - A report whose key has a waiting command.
+     - The report goes to the waiting command before the table.
+     - 5.2
+   * - An offer that changes before it is taken.
+     - The offer holds until taken, and ``stg_free`` is low in the cycle
+       after a take.
+     - 4.3
+   * - Stale retirement in the cycle of a lookup or replacement.
+     - The lookup or replacement wins.
+     - 5.3
+
+To show that the checks can fail, 16 of the rules were each broken on
+purpose in a copy of a model, and every copy failed. For example, with the
+report not compared with the lookup stage, the release pipeline model shows
+in 6 steps a command that misses while its burst becomes live.
