@@ -1,0 +1,34 @@
+# ============================================================================
+# pdn.tcl  Partition supply grid, rails to M6 pins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+
+# The M6 straps are the partition's supply pins. The top's vertical M7
+# straps cross all of them, wherever the partition is placed in the row.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+# Rails on M1 and M2 along every row
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps at 5.4 um each way leave no cell more than 2.7 um of rail from a
+# via stack.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
