@@ -1,0 +1,87 @@
+# ============================================================================
+# config.mk  ORFS configuration of the top level sheepshead_wds
+# ============================================================================
+
+export DESIGN_NAME                   = sheepshead_wds
+export DESIGN_NICKNAME               = sheepshead_wds
+
+include flow/common/asap7.mk
+
+FLOW_TOP                            := flow/sheepshead_wds
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The partition enters as a hardened macro, so its RTL stays out and its
+# Liberty view stands in for it in synthesis.
+export VERILOG_FILES                 = $(sort $(wildcard rtl/lib/*.sv)) \
+                                       $(sort $(wildcard rtl/common/*.sv)) \
+                                       $(sort $(wildcard rtl/top/*.sv))
+export SDC_FILE                      = constraints/sheepshead_wds_func.sdc
+export FLOW_SDC                      = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS        = 941
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# CHAN_VIEWS holds the partition's abstract and one Liberty file per corner,
+# each written in a session of its own (see flow/top.mk).
+CHAN_VIEWS                          ?= build/sheepshead_wds/views
+SRAM_LEF                             = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB                             = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS               = $(SRAM_LEF) $(CHAN_VIEWS)/wds_chan.lef
+export ADDITIONAL_LIBS               = $(SRAM_LIB) $(CHAN_VIEWS)/wds_chan_slow.lib
+export ADDITIONAL_SLOW_LIBS          = $(SRAM_LIB) $(CHAN_VIEWS)/wds_chan_slow.lib
+export ADDITIONAL_FAST_LIBS          = $(SRAM_LIB) $(CHAN_VIEWS)/wds_chan_fast.lib
+CHAN_GDS                            ?= build/wds_chan/results/asap7/wds_chan/base/6_final.gds
+export ADDITIONAL_GDS                = $(CHAN_GDS)
+
+# The fakeregfile ships no layout.
+export GDS_ALLOW_EMPTY               = fake.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Eight partitions of 40 um with 12 um channels and 6 um ends give 416 um.
+# The height stacks the 4 um port strip, the 119 um partition, the 70 um
+# crossbar band, the 33.6 um SRAM row and the write-port strip.
+# The core keeps two rows from the die edge, so that the outer rails and
+# their vias stay whole.
+export DIE_AREA                      = 0 0 416 260
+export CORE_AREA                     = 0.54 0.54 415.46 259.46
+
+export FOOTPRINT_TCL                 = $(FLOW_TOP)/floorplan.tcl
+export POST_FLOORPLAN_TCL            = $(FLOW_TOP)/post_floorplan.tcl
+export MACRO_ROWS_HALO_X             = 1
+export MACRO_ROWS_HALO_Y             = 1
+export PDN_TCL                       = $(FLOW_TOP)/pdn.tcl
+
+# Delay cells and pin driver after each strobe inverter, inserted in
+# POST_FLOORPLAN_TCL. The two delay cells add 99 ps at SS and 48 ps at FF.
+export STROBE_DELAY_CELLS            = HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_TOP)/clusters.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_TOP)/scan_stitch.tcl
+export PLACE_DENSITY                 = 0.55
+
+# The routability mode reads the partitions' blocked layers as overflow and
+# inflates the top's cells around them, which cost up to 30 minutes a run.
+# Global routing of the placed top shows no overflow without it.
+export GPL_ROUTABILITY_DRIVEN        = 0
+
+# Top chains by clock port: seven core chains and one ring chain.
+export SCAN_CHAINS                   = core_clk 24 25 26 27 28 29 30 ring_clk 31
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER             = M7
