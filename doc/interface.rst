@@ -265,20 +265,27 @@ half beat.
 A burst is live from its report until a command takes it. The partition
 keeps at most one live burst per key.
 
-The command is looked up in cycle (c+1, c+2). It takes the live burst of its
-key if there is one. If not, it waits, and the first report of its key in
-cycle (c+1, c+2) or later takes it, provided that report's register loads no
-later than edge ``c + WL - 1``. A command that has no burst by then is a miss
-and counts in ``MISS``. Its port stays idle for that burst. The command takes
-WL at edge c, so a WL write reaches only commands sampled after it.
+The command is looked up in cycle (c+1, c+2). The partition registers each
+report before matching, so a report reaches the lookup one cycle after the
+report register loads. The command takes the live burst of its key if there
+is one. If not, it waits, and the first report of its key whose register
+loads at edge c or later takes it, provided that register loads no later than
+edge ``c + WL - 2``. A command that has no burst by then is a miss and counts
+in ``MISS``. Its port stays idle for that burst. The command takes the WL
+value held in the cycle before edge c, so a WL write reaches only commands
+sampled after it.
 
 In terms of the host, a burst's credit pulse starts at edge g+4 and its report
-at edge g+6, so a command sampled at edge ``g + 7 - WL`` or later is in time.
-Because WL is at least 2, a command sampled in the cycle after the credit
-pulse ends is always in time and gets its own burst. A command sampled before
-its burst is reported takes any older live burst of its key, such as one left
-live after a miss. A live burst is retired as stale 257 to 384 cycles after
-its report, which bounds the lag from the other side.
+register loads at edge g+6, so a command sampled at edge ``g + 8 - WL`` or
+later is in time. Because WL is at least 2, a command sampled at edge g+6 or
+later, which is one driven in the cycle after the credit pulse ends, is always
+in time and gets its own burst. At WL = 2 this boundary is exact. The command
+port register and the report register then load at the same edge, and a
+command sampled at edge g+5 is too early for its burst. A command sampled at
+or before the edge at which its burst's report register loads takes any older
+live burst of its key, such as one left live after a miss. A live burst is
+retired as stale 257 to 384 cycles after its report, which bounds the lag
+from the other side.
 
 5.3 Requests that meet
 ----------------------
@@ -289,7 +296,7 @@ or resource.
 =================================================  ==============================================================
 Case                                               Outcome
 =================================================  ==============================================================
-Report and lookup of the same key in one cycle     The lookup is taken first. A live burst goes to the command,
+Report register loads at edge c, same key          The lookup is taken first. A live burst goes to the command,
                                                    and the reported burst then becomes live without counting
                                                    in ``REPLACED``. With no live burst, the reported burst
                                                    goes to the command, also when a waiting command has the
@@ -380,7 +387,7 @@ is read and write, ``ro`` read only, and ``wc`` a counter that any write
 clears. Counters are 8 bits wide and stop at 255. An event in the cycle of
 a clearing write may or may not be counted. A write to a read-only register
 changes nothing and gets status 00. A WL write takes bits [4:0] of the data,
-stores 2 for values below 2, and takes effect for commands looked up after
+stores 2 for values below 2, and takes effect for commands sampled after
 its access. A response carries the request's data bytes, except that a read
 that is done carries the register's value.
 

@@ -145,14 +145,15 @@ The command port registers the notice at the east edge and passes it to the
 partition's input register one cycle later. In the next cycle the command
 is checked against the schedule of its pseudo-channel and dropped if its due
 time ``T = c + WL`` is within 7 cycles of a held schedule entry. Otherwise
-the table is searched for a live burst of its key. The report arriving in
-the same cycle is compared with the command as well, because that burst is
-not yet in the table, and it goes to the command when the table has no live
-burst of the key. The schedule entry is then written with the slot of the
+the table is searched for a live burst of its key. The partition registers
+every report at its edge before matching, so a report whose top register
+loaded at edge c meets this lookup. It is compared with the command as well,
+because that burst is not yet in the table, and it goes to the command when
+the table has no live burst of the key. The schedule entry is then written with the slot of the
 burst found, or as a waiting entry.
 
 Any other report goes first to a waiting entry of its key, provided the
-report register loads by edge ``T - 1`` of that entry. With none, it
+top's report register loads by edge ``T - 2`` of that entry. With none, it
 replaces a live burst of its key in the table, and with none of those it
 takes a new table entry. A waiting entry that has no burst at T is a miss
 and is cleared.
@@ -172,7 +173,8 @@ command port           c                   Notice registered at the east edge
 partition input        c+1                 Notice registered in the partition
 lookup                 c+1 to c+2          Overlap check, table search, report bypass
 schedule entry         c+2                 Written matched or waiting
-deadline               T-1                 Latest report that a waiting entry can take
+deadline               T-2                 Latest top report register load a waiting
+                                           entry can take
 first staging read     a = T+1 or T+2      By the parity of the pseudo-channel
 last staging read      a+6                 At T+8 at the latest
 slot free              a+7                 Slot returned to the pool
@@ -614,7 +616,7 @@ on 4 threads, are listed below.
 Model                     Source                        States       Time
 ========================  ============================  ===========  ========
 Message model             ``model/wds_messages.m``      7,224,640    166 s
-Release pipeline model    ``model/wds_release_pipe.m``  1,271,603    223 s
+Release pipeline model    ``model/wds_release_pipe.m``  1,385,977    113 s
 ========================  ============================  ===========  ========
 
 10.1 Message model
@@ -648,7 +650,7 @@ stands for a host that keeps its command lag within the retirement time.
 The release pipeline model is a cycle model of one channel's release, in
 which each step is one rising core edge. It contains the command input
 register, the lookup with its same-cycle report bypass, the overlap drop,
-and the report path to a waiting entry up to T-1, then to replacement, then
+and the report path to a waiting entry up to T-2, then to replacement, then
 to a new entry. It also contains the deadline and miss, the read sequencer
 (first read at T+1 or T+2 by parity, a beat every two cycles, slot freed at
 a+7), the offer that holds until taken, entry reservations and the stale

@@ -5,9 +5,14 @@
 -- One rule firing is one rising core edge n. Registers that load at edge n
 -- are computed from the state after edge n-1 (the pre-state copies below)
 -- and the inputs present in cycle (n-1, n). The environment picks, for each
--- edge, the command input register (the top's command port register only
--- delays it by one cycle), the report register, the stg_take register and
--- the age tick.
+-- edge, the partition's command input register and report input register,
+-- the top's stg_take register and the age tick. The top's command port and
+-- report registers only delay these by one cycle, so a report that loads
+-- the top's register at edge c + WL - 2 is the last in time, and a bypass
+-- is a top report register and command port register loading at one edge.
+-- stg_take is registered in the partition as well. The pool marks the slot
+-- from that register while the offer is low, which gives the same offers as
+-- marking it at the edge after the take, as modelled here.
 --
 -- Cut down to finish in minutes: three keys (two on pseudo-channel 0 with
 -- WL 2 and 3, one on pseudo-channel 1 with WL 3), three slots, two table
@@ -15,13 +20,17 @@
 -- ticks instead of three. The tick may come at any edge and ages every
 -- entry at once, and grants and reports may come closer than four cycles
 -- apart. With WL of 3 or less two waiting commands of one key never meet,
--- so the choice among several waiting commands is not explored.
+-- so the choice among several waiting commands is not explored. The live
+-- count and the reservations are taken without the one-cycle lag of the
+-- hardware counters, which can only hold an offer back.
 --
 -- The expected burst of each command is computed by a separate statement of
 -- the matching rules (the ghost field expect and the array spec_live), which
 -- handles one cycle in the order lookup first, then report. The pipeline
 -- itself keeps the lookup stage, the report path, the table and the schedule
--- apart, as the hardware does.
+-- apart, as the hardware does. An entry that a lookup takes stays hidden for
+-- one edge before it is free, and a slot freed by replacement or retirement
+-- reaches the pool one edge late, as in the hardware.
 
 -- ============================================================================
 -- Sizes
@@ -49,17 +58,20 @@ type
   held_t   : 0..ENTRIES;
 
   slot_state_t : enum { SLOT_FREE, SLOT_GRANTED, SLOT_REPORTED, SLOT_LIVE,
-                        SLOT_SCHEDULED };
+                        SLOT_SCHEDULED, SLOT_RELEASED };
 
   slot_rec : record
     state : slot_state_t;
     key   : key_t;
   end;
 
+  -- hidden: taken by the lookup of the last cycle and free at the next
+  -- edge; its other fields are undefined then
   entry_rec : record
-    key  : key_t;
-    slot : slot_t;
-    age  : age_t;
+    key    : key_t;
+    slot   : slot_t;
+    age    : age_t;
+    hidden : boolean;
   end;
 
   -- due is T minus the last edge; slot is undefined while the command waits
@@ -106,23 +118,49 @@ begin
   return 0;
 end;
 
+procedure free_slot(s : slot_t);
+begin
+  if slot[s].state = SLOT_FREE | slot[s].state = SLOT_RELEASED then
+    error "slot freed twice";
+  endif;
+  undefine slot[s];
+  slot[s].state := SLOT_FREE;
+end;
+
+-- replacement and retirement: the pool sees the free slot one edge later
+procedure release_slot(s : slot_t);
+begin
+  if slot[s].state = SLOT_FREE | slot[s].state = SLOT_RELEASED then
+    error "slot freed twice";
+  endif;
+  undefine slot[s];
+  slot[s].state := SLOT_RELEASED;
+end;
+
+function visible(var e : entry_rec) : boolean;
+begin
+  return !isundefined(e.key);
+end;
+
+function free(var e : entry_rec) : boolean;
+begin
+  return isundefined(e.key) & isundefined(e.hidden);
+end;
+
+procedure hide(var e : entry_rec);
+begin
+  undefine e;
+  e.hidden := true;
+end;
+
 function live_count() : held_t;
 var n : held_t;
 begin
   n := 0;
   for e : entry_t do
-    if !isundefined(table[e].key) then n := n + 1; endif;
+    if !free(table[e]) then n := n + 1; endif;
   endfor;
   return n;
-end;
-
-procedure free_slot(s : slot_t);
-begin
-  if slot[s].state = SLOT_FREE then
-    error "slot freed twice";
-  endif;
-  undefine slot[s];
-  slot[s].state := SLOT_FREE;
 end;
 
 -- ============================================================================
@@ -179,6 +217,9 @@ var
   lookup     : boolean;
   drop       : boolean;
   bypass     : boolean;
+  waiting    : boolean;
+  reuse      : boolean;
+  known      : entry_t;
   placed     : boolean;
   new_entry  : sched_rec;
   reads      : 0..2;
@@ -200,6 +241,21 @@ begin
   undefine new_entry;
   lookup := false;
   bypass := false;
+
+  -- --------------------------------------------------------------------------
+  -- Slots released and entries taken in the last cycle become free
+  -- --------------------------------------------------------------------------
+  for s : slot_t do
+    if pre_slot[s].state = SLOT_RELEASED then
+      undefine slot[s];
+      slot[s].state := SLOT_FREE;
+    endif;
+  endfor;
+  for e : entry_t do
+    if !isundefined(pre_table[e].hidden) then
+      undefine table[e];
+    endif;
+  endfor;
 
   -- --------------------------------------------------------------------------
   -- Schedule entries age by one edge
@@ -242,7 +298,7 @@ begin
 
       -- table first
       for e : entry_t do
-        if !isundefined(pre_table[e].key) & pre_table[e].key = k then
+        if visible(pre_table[e]) & pre_table[e].key = k then
           hit_entry := e;
           new_entry.slot := pre_table[e].slot;
         endif;
@@ -289,68 +345,93 @@ begin
   endif;
 
   -- --------------------------------------------------------------------------
-  -- Report path: waiting entry, replacement, allocation
+  -- Report path: bypass, waiting entry, replacement, allocation
   -- --------------------------------------------------------------------------
+  reuse := false;
   if !isundefined(report.key) then
     if reserved = 0 then
       error "report without a reservation";
     endif;
     reserved := reserved - 1;
     slot[report.slot].key := report.key;
-    placed := bypass;
     if bypass then
       slot[report.slot].state := SLOT_SCHEDULED;
     endif;
 
-    -- a waiting entry takes it up to its deadline: report loaded by T-1
+    -- a waiting entry takes it up to its deadline (report register loaded
+    -- by T-1), unless the command in lookup took it
+    waiting := false;
     for q : pc_t do
       for i : sched_t do
-        if !placed & !isundefined(pre_sched[q][i].key) &
+        if !isundefined(pre_sched[q][i].key) &
            pre_sched[q][i].key = report.key &
            isundefined(pre_sched[q][i].slot) & pre_sched[q][i].due >= 1 then
-          sched[q][i].slot := report.slot;
-          slot[report.slot].state := SLOT_SCHEDULED;
-          placed := true;
+          if !waiting & !bypass then
+            sched[q][i].slot := report.slot;
+            slot[report.slot].state := SLOT_SCHEDULED;
+          endif;
+          waiting := true;
         endif;
       endfor;
     endfor;
 
-    -- replace a live burst, unless the lookup took it this cycle
+    undefine known;
     for e : entry_t do
-      if !placed & !isundefined(pre_table[e].key) &
-         pre_table[e].key = report.key &
-         (isundefined(hit_entry) | hit_entry != e) then
-        free_slot(pre_table[e].slot);
-        table[e].slot := report.slot;
-        table[e].age  := 0;
-        slot[report.slot].state := SLOT_LIVE;
-        placed := true;
+      if visible(pre_table[e]) & pre_table[e].key = report.key then
+        known := e;
       endif;
     endfor;
 
-    -- allocate; an entry the lookup frees this cycle is not reused until
-    -- the next, which costs nothing because the reservation held one
-    for e : entry_t do
-      if !placed & isundefined(pre_table[e].key) then
-        table[e].key  := report.key;
-        table[e].slot := report.slot;
-        table[e].age  := 0;
-        slot[report.slot].state := SLOT_LIVE;
-        placed := true;
-      endif;
-    endfor;
+    -- the hardware keeps a live entry without looking at waiting entries
+    if waiting & !isundefined(known) then
+      error "report meets a waiting command and a live burst of its key";
+    endif;
 
-    if !placed then
-      error "report found no free table entry";
+    if !isundefined(known) then
+      -- the live entry gets the new slot: a reuse when the lookup takes
+      -- the old one this cycle, else a replacement
+      if !isundefined(hit_entry) & hit_entry = known then
+        reuse := true;
+      else
+        release_slot(pre_table[known].slot);
+      endif;
+      table[known].slot := report.slot;
+      table[known].age  := 0;
+      slot[report.slot].state := SLOT_LIVE;
+    elsif !waiting then
+      -- allocate a free entry; with a bypass the hardware writes it too and
+      -- hides it from the next edge on
+      placed := false;
+      for e : entry_t do
+        if !placed & free(pre_table[e]) then
+          if bypass then
+            hide(table[e]);
+          else
+            table[e].key  := report.key;
+            table[e].slot := report.slot;
+            table[e].age  := 0;
+          endif;
+          placed := true;
+        endif;
+      endfor;
+      if !bypass then
+        if !placed then
+          error "report found no free table entry";
+        endif;
+        slot[report.slot].state := SLOT_LIVE;
+      endif;
     endif;
   endif;
 
   -- --------------------------------------------------------------------------
-  -- Table hit frees the entry, the slot goes to the schedule
+  -- Table hit: the slot goes to the schedule and the entry is hidden until
+  -- the next edge, unless the report of the cycle reuses it
   -- --------------------------------------------------------------------------
   if !isundefined(hit_entry) then
     slot[pre_table[hit_entry].slot].state := SLOT_SCHEDULED;
-    undefine table[hit_entry];
+    if !reuse then
+      hide(table[hit_entry]);
+    endif;
   endif;
 
   -- --------------------------------------------------------------------------
@@ -359,7 +440,7 @@ begin
   -- --------------------------------------------------------------------------
   if next_tick then
     for e : entry_t do
-      if !isundefined(pre_table[e].key) & !isundefined(table[e].key) &
+      if visible(pre_table[e]) & visible(table[e]) &
          table[e].slot = pre_table[e].slot then
         if pre_table[e].age = AGE_LIMIT - 1 then
           if table[e].age != AGE_LIMIT - 1 then
@@ -369,7 +450,7 @@ begin
             error "retired burst is not the live one";
           endif;
           undefine spec_live[table[e].key];
-          free_slot(table[e].slot);
+          release_slot(table[e].slot);
           undefine table[e];
         else
           table[e].age := pre_table[e].age + 1;
@@ -499,13 +580,13 @@ endruleset;
 
 invariant "one live burst per key"
   forall e : entry_t do forall f : entry_t do
-    e = f | isundefined(table[e].key) | isundefined(table[f].key) |
+    e = f | !visible(table[e]) | !visible(table[f]) |
     table[e].key != table[f].key
   endforall endforall;
 
 invariant "no slot in two entries"
   forall e : entry_t do forall f : entry_t do
-    e = f | isundefined(table[e].key) | isundefined(table[f].key) |
+    e = f | !visible(table[e]) | !visible(table[f]) |
     table[e].slot != table[f].slot
   endforall endforall;
 
@@ -513,16 +594,16 @@ invariant "table matches the live burst of every key"
   forall k : key_t do
     (isundefined(spec_live[k]) &
      !exists e : entry_t do
-        !isundefined(table[e].key) & table[e].key = k endexists) |
+        visible(table[e]) & table[e].key = k endexists) |
     (!isundefined(spec_live[k]) &
      exists e : entry_t do
-        !isundefined(table[e].key) & table[e].key = k &
+        visible(table[e]) & table[e].key = k &
         table[e].slot = spec_live[k] endexists)
   endforall;
 
 invariant "live entry holds a live slot of its key"
   forall e : entry_t do
-    isundefined(table[e].key) |
+    !visible(table[e]) |
     (slot[table[e].slot].state = SLOT_LIVE &
      slot[table[e].slot].key = table[e].key)
   endforall;
@@ -537,5 +618,7 @@ invariant "offered slot is free"
 -- Progress
 -- ============================================================================
 
+-- Any state can stop commands and grants at its next edge, so it is enough
+-- that every slot comes back from each state reached after the stop.
 liveness "every slot comes back once commands and grants stop"
-  quiet & forall s : slot_t do slot[s].state = SLOT_FREE endforall;
+  quiet -> forall s : slot_t do slot[s].state = SLOT_FREE endforall;

@@ -10,15 +10,14 @@ module wds_release_schedule #(
   input  logic       rst,
   input  logic       scan_en,
   input  logic [6:0] cycle,
-  input  logic [6:0] lookup_due,
+  input  logic [6:0] command_due,
   output logic       overlap,
   input  logic       write,
   input  logic       write_matched,
   input  logic [4:0] write_slot,
   input  logic [8:0] write_key,
-  input  logic [6:0] write_due,
   input  logic       report,
-  input  logic       report_allowed,
+  input  logic       bypass_candidate,
   input  logic [8:0] report_key,
   input  logic [4:0] report_slot,
   output logic       report_waiting,
@@ -31,6 +30,9 @@ module wds_release_schedule #(
   output logic [4:0] release_slot
 );
 
+  logic [6:0]       cycle_next;
+  logic [6:0]       write_due;
+  logic             report_allowed;
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] near;
   logic [DEPTH-1:0] waiting_hit;
@@ -56,6 +58,19 @@ module wds_release_schedule #(
   logic [8:0]       select_key;
 
   // ==========================================================================
+  // Due time of the command input register, edge c+1
+  // ==========================================================================
+
+  // Each port keeps its own copy, which halves the load on the due time
+  // ahead of the overlap check. It loads every cycle to keep the enable off
+  // the path from cmd_sid, and only a valid command reads it.
+  always_ff @(posedge core_clk) begin
+    write_due <= command_due;
+  end
+
+  assign cycle_next = cycle + 7'd1;
+
+  // ==========================================================================
   // Entries
   // ==========================================================================
 
@@ -67,57 +82,76 @@ module wds_release_schedule #(
     logic       entry_clk;
     logic       entry_valid;
     logic       matched;
+    logic       waiting;
     logic [6:0] due;
     logic [6:0] lookup_distance;
-    logic [6:0] report_distance;
     logic [4:0] slot;
     logic [8:0] key;
-    logic       report_in_time;
-    logic       report_entry;
+    logic       open;
+    logic       at_due;
+    logic       past_due;
 
     // overlap: |T - due| <= 7
-    assign lookup_distance = lookup_due - due;
+    assign lookup_distance = write_due - due;
     assign near[entry]     = entry_valid & ((lookup_distance <= 7'd7) | (lookup_distance >= 7'd121));
 
-    // A report must load by T-1, so it can match only while due - cycle is
-    // at least 1.
-    assign report_distance    = due - cycle;
-    assign report_in_time     = (report_distance != 7'd0) & ~report_distance[6];
-    assign waiting_hit[entry] = report & entry_valid & ~matched & report_in_time & (key == report_key);
-    assign report_entry       = report_first[entry] & report_allowed;
+    assign waiting            = entry_valid & ~matched;
+    assign waiting_hit[entry] = report & waiting & open & (key == report_key);
 
     // First read at T+1 or T+2, whichever edge is this port's
-    assign due_now[entry]  = entry_valid & (due == cycle);
-    assign due_late[entry] = entry_valid & (due == cycle - 7'd1);
+    assign due_now[entry]  = entry_valid & at_due;
+    assign due_late[entry] = entry_valid & past_due;
     assign start[entry]    = issue & (due_now[entry] | due_late[entry]) & matched;
     assign missed[entry]   = issue & (due_now[entry] | due_late[entry]) & ~matched;
 
-    wds_clock_gate u_gate (
-      .clk         (core_clk),
-      .enable      (rst | write_entry[entry] | report_entry | clear[entry]),
-      .test_enable (scan_en),
-      .gclk        (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
+    // Valid and matched have their own registers, so the overlap drop and
+    // the bypass stay out of the clock gate.
+    always_ff @(posedge core_clk) begin
       if (rst) begin
         entry_valid <= 1'b0;
       end else if (write_entry[entry]) begin
-        entry_valid <= 1'b1;
+        entry_valid <= ~overlap;
       end else if (clear[entry]) begin
         entry_valid <= 1'b0;
       end
     end
 
+    // Due flags, formed one cycle ahead from the next counter value. at_due
+    // marks the cycle T and past_due the cycle after. open stays high while
+    // the partition's report register may still load for this entry, which
+    // it must do by T-1.
+    always_ff @(posedge core_clk) begin
+      if (write_entry[entry]) begin
+        at_due   <= (write_due == cycle_next);
+        past_due <= 1'b0;
+        open     <= (write_due != cycle_next);
+      end else begin
+        at_due   <= (due == cycle_next);
+        past_due <= at_due;
+        open     <= open & (due != cycle_next);
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      matched <= write_entry[entry] ? write_matched : (matched | (report_first[entry] & report_allowed));
+    end
+
+    // A waiting entry copies every report of its port until it is matched.
+    // The slot of an unmatched entry is never read.
+    wds_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (write_entry[entry] | (report & waiting)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
     always_ff @(posedge entry_clk) begin
       if (write_entry[entry]) begin
-        matched <= write_matched;
-        slot    <= write_slot;
-        key     <= write_key;
-        due     <= write_due;
-      end else if (report_entry) begin
-        matched <= 1'b1;
-        slot    <= report_slot;
+        slot <= write_slot;
+        key  <= write_key;
+        due  <= write_due;
+      end else begin
+        slot <= report_slot;
       end
     end
 
@@ -147,15 +181,28 @@ module wds_release_schedule #(
     end
   end
 
-  assign write_entry  = write ? first_free : '0;
+  assign write_entry    = write ? first_free : '0;
   assign report_waiting = |waiting_hit;
+
+  // A report of this port that has the key of the command in lookup goes to
+  // that command unless the table holds the key or the command is dropped.
+  // Both then belong to this port, so its own overlap decides.
+  assign report_allowed = ~(bypass_candidate & ~overlap);
 
   // ==========================================================================
   // Read sequencer
   // ==========================================================================
 
-  // This port reads on edges of parity PC, one beat on each
-  assign issue = (cycle[0] != PC);
+  // This port reads on edges of parity PC, one beat on each. The parity
+  // has its own register to keep the counter off the read path.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      issue <= PC;
+    end else begin
+      issue <= ~issue;
+    end
+  end
+
   assign last  = active & (beat == 2'd3);
   assign done  = issue & last ? active_entry : '0;
   assign clear = missed | done;
