@@ -24,3 +24,32 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_THREADS := 8
+CI_OUT     := build/signoff/ci
+
+# Bench, design, lock and mutants at both levels; the partition is tested
+# where it stands, by the top bench.
+ci-function:
+	signoff run signoff/sheepshead_wds.toml -j $(CI_THREADS) --out $(CI_OUT)_top --only lock,design,bench,mutants
+	signoff run signoff/wds_chan.toml -j $(CI_THREADS) --out $(CI_OUT)_chan --only lock,design,bench,mutants
+
+# The partition through global placement, with its own checks and the
+# early sign-off of its constraints and taps
+ci-chan:
+	$(MAKE) chan-gpl
+	$(MAKE) chan-check CHECK_DB=$(CHAN_GLOBAL_PLACED)
+	signoff run signoff/wds_chan.toml -j $(CI_THREADS) --out $(CI_OUT)_chan_early --early $(CHAN_GLOBAL_PLACED)
+
+# The top's constraints on its synthesized netlist
+ci-top:
+	$(MAKE) top-synth-alone
+	signoff run signoff/sheepshead_wds.toml -j $(CI_THREADS) --out $(CI_OUT)_top_early --early $(TOP_SYNTH_NETLIST)
+
+ci: ci-function ci-chan ci-top
+
+.PHONY: ci-function ci-chan ci-top

@@ -15,4 +15,8 @@ Run             Level      Stage   WNS (ps)     TNS (ns)    Hold  Overflow    DR
 ==============  =========  ======  ===========  ==========  ====  ==========  =====  ============
 chan_place_1    wds_chan   place   -518.2       -305.6      14.2  not run     not    2,887.6
                                                                               run
+chan_place_2    wds_chan   place   +50.5        0           0.9   not run     not    not
+                                                                              run    recorded
+top_place_1     top        place   +55.1        0           -10.5 none        not    not
+                                                                              run    recorded
 ==============  =========  ======  ===========  ==========  ====  ==========  =====  ============

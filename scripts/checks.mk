@@ -231,3 +231,20 @@ case-flat-timing:
 	  CASE_REGISTER="$(CASE_REGISTER)" CASE_PIN=D \
 	  $(OPENROAD_RUN) tests/cases/insert_delay.tcl 2>&1 | $(TOOL_QUIET)
 	$(call expect_failure,flat_timing,check-flat-timing TIMING_TOP_NETLIST=$(CASES_WORK)/data_delay.v TIMING_MODES=func CHECKS_WORK=$(CASES_WORK))
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# The README's picture, runs/layout_top.png, is made by this target from the
+# top's latest database.
+LAYOUT_DB ?= $(lastword $(sort $(wildcard build/sheepshead_wds/results/asap7/sheepshead_wds/base/[3-6]_*.odb)))
+
+layout-picture:
+	@test -f "$(LAYOUT_DB)" || { echo "layout-picture: no top database" >&2; exit 1; }
+	mkdir -p build/checks
+	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_PNG=build/checks/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl
+	convert build/checks/layout_full.png -resize 900x runs/layout_top.png
+
+.PHONY: layout-picture
