@@ -10,13 +10,42 @@ Each run that decided something has a record in this folder. The table
 lists every run with the stage it reached. Slacks are at SS unless stated,
 hold at FF, and area is standard-cell area.
 
-==============  =========  ======  ===========  ==========  ====  ==========  =====  ============
-Run             Level      Stage   WNS (ps)     TNS (ns)    Hold  Overflow    DRC    Area (um2)
-==============  =========  ======  ===========  ==========  ====  ==========  =====  ============
-chan_place_1    wds_chan   place   -518.2       -305.6      14.2  not run     not    2,887.6
-                                                                              run
-chan_place_2    wds_chan   place   +50.5        0           0.9   not run     not    not
-                                                                              run    recorded
-top_place_1     top        place   +55.1        0           -10.5 none        not    not
-                                                                              run    recorded
-==============  =========  ======  ===========  ==========  ====  ==========  =====  ============
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - chan_place_1
+     - wds_chan
+     - place
+     - -518.2
+     - -305.6
+     - 14.2
+     - not run
+     - not run
+     - 2,887.6
+   * - chan_place_2
+     - wds_chan
+     - place
+     - +50.5
+     - 0
+     - 0.9
+     - not run
+     - not run
+     - not recorded
+   * - top_place_1
+     - top
+     - place
+     - +55.1
+     - 0
+     - -10.5
+     - none
+     - not run
+     - not recorded
