@@ -34,7 +34,7 @@ The findings, their fixes and the runs that cover them are listed below.
        about 85% of full rate.
      - serious
      - None possible, because the staging size is fixed. The bound
-       L + WL + 14 <= 128 is stated and the shortfall is listed as open.
+       L + WL + 15 <= 128 is stated and the shortfall is listed as open.
      - workload, lag128
    * - R2
      - A lane reset alone moves the elastic buffer's write pointer from

@@ -94,7 +94,7 @@ The command source must keep to these rules:
 - Commands for one write port must place their first half beats at least 8
   cycles apart. A command that would overlap a burst already scheduled on
   its port is dropped and counted in ``OVERLAP``.
-- Full rate needs L + WL + 14 <= 128, with the lag L counted from the start
+- Full rate needs L + WL + 15 <= 128, with the lag L counted from the start
   of the credit pulse. Longer lags lower the channel's rate. A burst that no
   command takes within 256 cycles of reaching the table can be retired and
   counted in ``STALE``.

@@ -332,12 +332,14 @@ slot must come back within 128 cycles of its grant. With the lag L counted
 from the edge at which a burst's credit pulse starts to the edge at which its
 command is sampled, the last staging read is issued at most ``L + WL + 12``
 cycles after the grant, the slot is free one cycle later and offered again one
-cycle after that. Full rate therefore needs ``L + WL + 14 <= 128``. An entry
+cycle after that. The crossbar's grant register takes an offer at the edge
+after it appears, so the slot can be granted again ``L + WL + 15`` cycles
+after its grant. Full rate therefore needs ``L + WL + 15 <= 128``. An entry
 is held from the grant to the lookup, ``L + 6`` cycles, and is offered again
 two cycles later, so full rate also needs ``L + 8 <= 4 * (OUTSTANDING + 2)``,
 that is L up to 128 with 34 entries. Every held entry also holds a slot, so
 the staging bound binds first. At L = 128
-and WL = 8 a channel runs at about 128 / 150 of full rate.
+and WL = 8 a channel runs at about 128 / 151 of full rate.
 
 6 Register ring
 ===============
