@@ -44,11 +44,26 @@ source /opt/signoff/sdc.tcl
 # Ports, scan_clk
 # ----------------------------------------------------------------------------
 
+set reset_inputs [get_ports {core_rst_n lane_rst_n ring_rst_n}]
+set timed_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {core_rst_n lane_rst_n ring_rst_n}} {
+    lappend timed_inputs $port
+  }
+}
+
 set scan_io [at_mean_arrival scan_clk]
-set_input_delay  {*}$scan_io -min 0    [all_inputs -no_clocks]
-set_input_delay  {*}$scan_io -max 4000 [all_inputs -no_clocks]
+set_input_delay  {*}$scan_io -min 0    $timed_inputs
+set_input_delay  {*}$scan_io -max 4000 $timed_inputs
 set_output_delay {*}$scan_io -min 0    [all_outputs]
 set_output_delay {*}$scan_io -max 4000 [all_outputs]
+
+# The reset pins reach the synchronizer flops straight through the
+# scan_mode bypass, and the tester holds them steady while it shifts. As
+# in functional mode, their delay is bounded to one core period and hold
+# and removal are not checked.
+set_max_delay 941 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------------
 # Functional captures

@@ -11,12 +11,11 @@ TOP_WORK          ?= build/sheepshead_wds
 TOP_NAME          := sheepshead_wds
 TOP_RESULTS       := $(TOP_WORK)/results/asap7/$(TOP_NAME)/base
 TOP_PLACED        := $(TOP_RESULTS)/3_place.odb
+TOP_ROUTED        := $(TOP_RESULTS)/6_final.odb
 
-# The partition's views come from its placed database until it is routed.
-# Before it is placed, CHAN_VIEW_SOURCE=$(CHAN_RESULTS)/2_floorplan.odb
-# gives provisional views without wires, for trials only.
-CHAN_VIEW_SOURCE  ?= $(CHAN_PLACED)
-CHAN_VIEWS        ?= $(TOP_WORK)/views
+# The partition's flow writes its abstract and one Liberty view per corner
+# (make chan-views), from the routed database once it exists.
+CHAN_VIEWS        ?= $(CHAN_WORK)/views
 
 # FLOW_THREADS and FLOW_DONT_USE come from flow.mk.
 TOP_ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -26,56 +25,60 @@ TOP_ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                        CHAN_VIEWS=$(CHAN_VIEWS) \
                        DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: top-views top-synth top-floorplan top-place top-cells top-early top-clean
+# The top synthesized with wds_chan as a black box, for the early sign-off
+# in CI, where the partition has no views yet
+TOP_SYNTH_NETLIST := $(TOP_WORK)/results/asap7/$(TOP_NAME)/alone/1_2_yosys.v
 
-# ----------------------------------------------------------------------------
-# Partition views
-# ----------------------------------------------------------------------------
-
-# One openroad session per corner: with several corners loaded, every view
-# would get the slow corner's clock-to-output.
-TOP_VIEW_SCRIPT   := flow/sheepshead_wds/partition_views.tcl
-CHAN_VIEW_FILES   := $(CHAN_VIEWS)/wds_chan.lef \
-                     $(CHAN_VIEWS)/wds_chan_slow.lib \
-                     $(CHAN_VIEWS)/wds_chan_typ.lib \
-                     $(CHAN_VIEWS)/wds_chan_fast.lib
-
-top-views: $(CHAN_VIEW_FILES)
-
-$(CHAN_VIEWS)/wds_chan.lef: $(CHAN_VIEW_SOURCE) $(TOP_VIEW_SCRIPT)
-	mkdir -p $(CHAN_VIEWS)
-	VIEW_SOURCE=$(CHAN_VIEW_SOURCE) VIEW_DIR=$(CHAN_VIEWS) VIEW_CORNER=lef \
-	  openroad -no_init -exit $(TOP_VIEW_SCRIPT) > $(CHAN_VIEWS)/wds_chan_lef.log 2>&1
-
-$(CHAN_VIEWS)/wds_chan_%.lib: $(CHAN_VIEW_SOURCE) $(TOP_VIEW_SCRIPT) constraints/wds_chan_func.sdc
-	mkdir -p $(CHAN_VIEWS)
-	VIEW_SOURCE=$(CHAN_VIEW_SOURCE) VIEW_DIR=$(CHAN_VIEWS) VIEW_CORNER=$* \
-	  VIEW_SDC=constraints/wds_chan_func.sdc \
-	  openroad -no_init -exit $(TOP_VIEW_SCRIPT) > $(CHAN_VIEWS)/wds_chan_$*.log 2>&1
+.PHONY: top-synth top-synth-alone top-floorplan top-place top-cts top-grt top-route \
+        top-final top-cells top-early top-signoff top-clean
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-top-synth: top-views
+# As for the partition, each target brings the stage before up to date,
+# then always runs its own stage again.
+top-synth:
 	$(TOP_ORFS) synth
+
+top-synth-alone:
+	$(TOP_ORFS) FLOW_VARIANT=alone TOP_SYNTH_ALONE=1 $(TOP_SYNTH_NETLIST)
 
 top-floorplan: top-synth
 	$(TOP_ORFS) do-floorplan
 
-top-place: top-views
+top-place:
 	$(TOP_ORFS) floorplan
 	$(TOP_ORFS) do-place
+
+top-cts:
+	$(TOP_ORFS) place
+	$(TOP_ORFS) do-cts
+
+top-grt:
+	$(TOP_ORFS) cts
+	$(TOP_ORFS) do-5_1_grt
+
+top-route:
+	$(TOP_ORFS) grt
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final:
+	$(TOP_ORFS) route
+	$(TOP_ORFS) do-finish do-gds
 
 # ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 
-top-cells: top-synth
-	$(TOP_ORFS) RUN_SCRIPT=flow/common/count_cells.tcl run
+top-cells:
+	$(TOP_ORFS) RUN_LOG_NAME_STEM=cells RUN_SCRIPT=flow/common/count_cells.tcl run
 
 top-early:
-	signoff run signoff/sheepshead_wds.toml --early $(TOP_PLACED)
+	signoff run signoff/sheepshead_wds.toml -j $(FLOW_THREADS) --out build/signoff_early_top --early $(TOP_PLACED)
+
+top-signoff:
+	signoff run signoff/sheepshead_wds.toml -j $(FLOW_THREADS) --out build/signoff/$(TOP_NAME)
 
 top-clean:
 	rm -rf $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/results

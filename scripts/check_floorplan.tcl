@@ -119,16 +119,21 @@ foreach inst [$block getInsts] {
 set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 if {[dict exists $rules start_utilization]} {
-  # The outline is sized on the synthesized netlist, before scan and repair.
-  set synth_db [odb::dbDatabase_create]
-  odb::read_db $synth_db $::env(RESULTS_DIR)/1_synth.odb
-  set synth_area 0.0
-  foreach inst [[[$synth_db getChip] getBlock] getInsts] {
-    set synth_area [expr {$synth_area + [area_um2 [$inst getMaster]]}]
+  # The outline is sized on the floorplan with the scan flops in place,
+  # before taps, port buffers and repair.
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $::env(RESULTS_DIR)/2_floorplan.odb
+  set floorplan_block [[$floorplan_db getChip] getBlock]
+  set floorplan_core  [$floorplan_block getCoreArea]
+  set start_area 0.0
+  foreach inst [$floorplan_block getInsts] {
+    if {![is_physical [$inst getMaster]]} {
+      set start_area [expr {$start_area + [area_um2 [$inst getMaster]]}]
+    }
   }
-  set start [expr {100.0 * $synth_area / $core_area}]
+  set start [expr {100.0 * $start_area / ([um [$floorplan_core dx]] * [um [$floorplan_core dy]])}]
   result utilization/start [expr {abs($start - [dict get $rules start_utilization]) <= 1.0}] \
-    [format "%.1f%% of the core from synthesis, plan %.0f%%" $start [dict get $rules start_utilization]]
+    [format "%.1f%% of the core at the floorplan with scan flops, plan %.0f%%" $start [dict get $rules start_utilization]]
 }
 result utilization/placed [expr {$placed < 100.0}] [format "%.1f%% of the core after placement" $placed]
 

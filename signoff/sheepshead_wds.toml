@@ -11,7 +11,7 @@ design  = "design.json"
 
 [vars]
 results = "build/sheepshead_wds/results/asap7/sheepshead_wds/base"
-views   = "build/sheepshead_wds/views"
+views   = "build/wds_chan/views"
 chan    = "build/wds_chan/results/asap7/wds_chan/base"
 stage   = "6_final"
 

@@ -16,6 +16,22 @@ synth = "$results/1_2_yosys.v"
 odb   = "$results/$final.odb"
 gds   = "$results/$final.gds"
 
+# The partition is tested where it stands, in the top's bench, which holds
+# the staging SRAMs.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Activity of u_chan0 in the top's sustained permutation workload, with
+# the partition fed over its M6 supply pins as the top's M7 straps feed it.
+[power]
+mode     = "func"
+workload = "+test=workload"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -216,3 +232,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to SDFH and stitched by location after the floorplan, because scan_replace fails on ASAP7"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "wds_release_table"
+text   = ["end else if (tick[entry]) begin"]
+reason = "an entry's clock gate opens only for a report written into the entry or for the tick of a valid entry, the two arms above, so only scan_en, held low in functional mode, clocks the entry with neither"

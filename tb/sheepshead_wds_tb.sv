@@ -459,6 +459,10 @@ module sheepshead_wds_tb;
   bit          data_since_up  [Lanes];
   longint      release_edge   [Lanes];
   bit          inject_training [Lanes];
+  bit          train_stream   [Lanes];
+  bit          host_silent    [Lanes];
+  bit          gate_pending   [Lanes];
+  longint      up_gate        [Lanes];
   int          burst_credits  [Lanes];
   int          resent         [Lanes];
   longint      grant_edges    [Channels][$];
@@ -481,6 +485,10 @@ module sheepshead_wds_tb;
       data_since_up[i]   = 0;
       release_edge[i]    = 0;
       inject_training[i] = 0;
+      train_stream[i]    = 0;
+      host_silent[i]     = 0;
+      gate_pending[i]    = 0;
+      up_gate[i]         = -1;
       burst_credits[i]   = 0;
       resent[i]          = 0;
       valid_drive[i]     = 0;
@@ -531,6 +539,27 @@ module sheepshead_wds_tb;
     valid_drive[lane]  = 1'b0;
     header_drive[lane] = {$urandom()};
     data_drive[lane]   = {$urandom(), $urandom(), $urandom(), $urandom()};
+    if (host_silent[lane])
+      return;
+
+    // Training on every lane cycle, also while the lane is in reset. The
+    // first beat after a release sets the edge before which the lane must
+    // stay down.
+    if (train_stream[lane]) begin
+      if (lane_state[lane] == LaneUp && data_since_up[lane])
+        fail($sformatf("bench: lane %0d streams training after a data beat", lane));
+      valid_drive[lane]  = 1'b1;
+      header_drive[lane] = training_header();
+      if (lane_state[lane] == LaneDown)
+        training_sent[lane] = 1;
+      if (gate_pending[lane] && lane_rst_n[lane] === 1'b1) begin
+        gate_pending[lane] = 0;
+        up_gate[lane]      = sample_edge;
+        release_edge[lane] = sample_edge;
+      end
+      return;
+    end
+
     if (lane_rst_n[lane] !== 1'b1) begin
       sending[lane] = null;
       return;
@@ -568,7 +597,8 @@ module sheepshead_wds_tb;
       if (fresh != null)
         send_queue[lane].push_back(fresh);
     end
-    if (credits[lane] > 0 && send_queue[lane].size() > 0) begin
+    if (credits[lane] > 0 && send_queue[lane].size() > 0 && sample_edge >= send_queue[lane][0].not_before
+        && (send_queue[lane][0].after == null || send_queue[lane][0].after.credited)) begin
       wds_burst burst;
       burst = send_queue[lane].pop_front();
       credits[lane]--;
@@ -621,6 +651,9 @@ module sheepshead_wds_tb;
   task automatic lane_up(int lane, longint edge_index);
     if (!training_sent[lane])
       fail($sformatf("lane %0d: lane_credit fell with no training beat sent", lane));
+    if (edge_index <= up_gate[lane])
+      fail($sformatf("lane %0d: lane_credit fell at edge %0d, before a training beat sent after the reset",
+                     lane, edge_index));
     lane_state[lane]    = LaneUp;
     up_edge[lane]       = edge_index;
     data_since_up[lane] = 0;
@@ -644,14 +677,17 @@ module sheepshead_wds_tb;
       training_left[lane]--;
       credits[lane]++;
       last_pulse[lane] = pulse_edge;
-      if (training_left[lane] == 0) begin
+      // Training credits due when a reset arrives are sent before link-down.
+      if (training_left[lane] == 0 && lane_rst_n[lane] === 1'b1 && core_rst_n === 1'b1) begin
         reset_window[lane] = 0;
         crossbar.lane_hold(lane, pulse_edge + 40);
       end
       return;
     end
-    if (unacked[lane].size() == 0)
+    if (unacked[lane].size() == 0) begin
       fail($sformatf("lane %0d: credit pulse at edge %0d with no burst outstanding", lane, pulse_edge));
+      return;
+    end
     burst = unacked[lane].pop_front();
     if (!burst.complete)
       fail($sformatf("lane %0d: credit at edge %0d for %s before all four beats were sent",
@@ -1279,13 +1315,16 @@ module sheepshead_wds_tb;
     finish_run("");
   endtask
 
-  // Full rate holds while L + WL + 14 <= 128 and L + 8 <= 4 x 34.
+  // Full rate at the longest lag that the slots allow. The grant register
+  // samples an offer in the cycle after it appears, and one pseudo-channel
+  // always reads first at T+2, so a slot comes back L + WL + 15 cycles after
+  // its grant.
   task automatic test_entries();
     real rate;
     for (int node = 0; node < 4; node++)
       ring_write(node, RegWl0, 16'd2);
     for (int j = 0; j < Channels; j++) begin
-      lag_min[j] = 128 - 14 - channel[j].latency[0];
+      lag_min[j] = 128 - 15 - channel[j].latency[0];
       lag_max[j] = lag_min[j];
     end
     start_permutation(0, -1);
@@ -1492,6 +1531,132 @@ module sheepshead_wds_tb;
     end
   endtask
 
+  // The host reuses a key as soon as the credit of its previous burst is
+  // back, once from another lane. Each command is sampled in the cycle after
+  // its own burst's credit pulse ends and must get that burst.
+  task automatic key_reuse(int destination, int lane, int other_lane, bit [1:0] sid);
+    wds_burst chain [$];
+    int       tag;
+    auto_commands = 1;
+    lag_min[destination] = 2;
+    lag_max[destination] = 2;
+    tag = find_tag(destination, 0, sid);
+    for (int k = 0; k < 4; k++) begin
+      wds_burst burst;
+      int       sender;
+      sender = k == 2 ? other_lane : lane;
+      burst  = make_burst(sender, destination, 0, sid, tag);
+      if (k > 0)
+        burst.after = chain[k - 1];
+      send_queue[sender].push_back(burst);
+      chain.push_back(burst);
+    end
+    foreach (chain[k])
+      wait_credit(chain[k], 200);
+    for (int k = 1; k < chain.size(); k++)
+      note($sformatf("key %0h reused %0d cycles after the credit of the previous burst",
+                     chain[k].key(), chain[k].first_edge - chain[k - 1].credit_edge));
+    cycles(40);
+    lag_min[destination] = 8;
+    lag_max[destination] = 8;
+  endtask
+
+  // A command of stack 3 (WL 31) sampled before its burst is sent waits with
+  // its deadline well ahead, while a burst of another key is reported. The
+  // report of its key goes to it and not to the table, so a second command
+  // for the key misses.
+  task automatic report_to_waiting(int destination);
+    for (int round = 0; round < 3; round++) begin
+      wds_burst burst;
+      wds_burst bystander;
+      bit       pc;
+      int       tag;
+      longint   command_edge;
+      pc  = round & 1;
+      tag = find_tag(destination, pc, 3);
+      command_edge = plan_command(destination, {2'd3, pc, 6'(tag)}, edge_count + 2, -1);
+      send_single(destination, destination, !pc, 3, find_tag(destination, !pc, 3), 0, bystander);
+      cycles(2 * round);
+      send_single(destination, destination, pc, 3, tag, 0, burst);
+      wait_credit(burst, 100);
+      note($sformatf("command at edge %0d, its report at edge %0d, deadline at edge %0d", command_edge,
+                     burst.grant_edge + GrantToReport, command_edge + channel[destination].latency[3] - 2));
+      cycles(30);
+      command_without_data(destination, burst.key());
+      cycles(30);
+    end
+  endtask
+
+  // Ten commands of stack 3 (WL 31) on one channel, four cycles apart on
+  // alternating ports, all wait while their bursts are sent. The reports close
+  // in on each deadline, so every schedule entry of both ports holds a waiting
+  // command, and the last report comes one cycle late. A command of no burst
+  // that overlaps the eighth is dropped while four entries of its port are
+  // held. Rounds start 264 cycles apart, which turns bit 3 of every due time
+  // over, and the second pair of rounds starts on the other port.
+  task automatic schedule_fill(int destination, longint start);
+    int offsets [10];
+    offsets = '{-9, -8, -7, -6, -5, -4, -3, -2, -1, 1};
+    for (int round = 0; round < 4; round++) begin
+      wds_burst bursts [10];
+      longint   base;
+      base = start + 264 * round;
+      if (edge_count + 4 > base)
+        fail($sformatf("bench: channel %0d reached round %0d of the schedule fill late", destination, round));
+      while (edge_count + 4 < base)
+        cycles(1);
+      for (int k = 0; k < 10; k++) begin
+        bit       pc;
+        int       tag;
+        longint   command_edge;
+        pc           = (k & 1) ^ (round >= 2);
+        tag          = find_tag(destination, pc, 3);
+        command_edge = base + 4 * k;
+        if (tag < 0 || !slot_for_command(destination, {2'd3, pc, 6'(tag)}, command_edge))
+          fail($sformatf("bench: channel %0d has no room for the schedule fill", destination));
+        plan_at(destination, {2'd3, pc, 6'(tag)}, command_edge, 1, 0, -1);
+
+        // The report register loads about 16 cycles after beat 0.
+        bursts[k] = make_burst(destination, destination, pc, 3, tag);
+        bursts[k].with_command = 0;
+        bursts[k].not_before   = command_edge + channel[destination].latency[3] - 2 + offsets[k] - 16;
+        send_queue[destination].push_back(bursts[k]);
+      end
+      begin
+        bit pc;
+        pc = round >= 2 ? 1'b0 : 1'b1;
+        plan_at(destination, {2'd3, pc, 6'(find_tag(destination, pc, 3))}, base + 4 * 7 + 2, 1, 1, -1);
+      end
+      foreach (bursts[k])
+        wait_credit(bursts[k], 300);
+      cycles(40);
+      foreach (bursts[k])
+        if (channel[destination].key_live(bursts[k].key()))
+          void'(plan_command(destination, bursts[k].key(), edge_count + 2 + 8 * k, bursts[k].id));
+    end
+    cycles(60);
+  endtask
+
+  // Long waits on every channel at once, each fed by its own lane
+  task automatic long_waits();
+    int finished;
+    auto_commands = 0;
+    for (int node = 0; node < Channels; node++)
+      ring_write(node, 8'(RegWl0 + 3), 16'd31);
+    finished = 0;
+    for (int j = 0; j < Channels; j++)
+      fork
+        automatic int destination = j;
+        begin
+          report_to_waiting(destination);
+          schedule_fill(destination, edge_count + 20);
+          finished++;
+        end
+      join_none
+    while (finished < Channels)
+      cycles(1);
+  endtask
+
   task automatic test_collide();
     int credit_latency;
     lag_sweep(0, 2);
@@ -1503,9 +1668,14 @@ module sheepshead_wds_tb;
     eight_to_one(5, 2, 1);
     ring_write(5, RegWl0, 16'd8);
     eight_to_one(5, 3 - LatencyReset, 1);
+    ring_write(2, RegWl0, 16'd2);
+    key_reuse(2, 2, 3, 0);
+    key_reuse(2, 3, 2, 1);
+    long_waits();
     drain(2000);
     for (int node = 0; node < 2; node++)
       read_counters(node);
+    read_counters(2);
     read_counters(5);
     finish_run("");
   endtask
@@ -1524,68 +1694,92 @@ module sheepshead_wds_tb;
     fail("bench: no command edge for a command without data");
   endtask
 
-  task automatic test_errors();
+  // Each error case on one channel and its own lane
+  task automatic errors_on(int node);
     wds_burst first;
     wds_burst second;
-    wds_burst third;
     int       tag;
-    real      rate;
-    longint   window_start;
-    int       granted;
-    auto_commands = 0;
 
     // Miss, then a late burst of the key waits live for the next command
-    command_without_data(2, {2'd0, 1'b0, 6'd11});
+    tag = find_tag(node, 0, 0);
+    command_without_data(node, {2'd0, 1'b0, 6'(tag)});
     cycles(40);
-    send_single(2, 2, 0, 0, 11, 0, first);
+    send_single(node, node, 0, 0, tag, 0, first);
     wait_credit(first, 100);
     cycles(10);
-    void'(plan_command(2, first.key(), edge_count + 2, first.id));
+    void'(plan_command(node, first.key(), edge_count + 2, first.id));
     cycles(40);
 
     // Replacement
-    tag = find_tag(3, 1, 1);
-    send_single(3, 3, 1, 1, tag, 0, first);
+    tag = find_tag(node, 1, 1);
+    send_single(node, node, 1, 1, tag, 0, first);
     wait_credit(first, 100);
     cycles(8);
-    send_single(3, 3, 1, 1, tag, 0, second);
+    send_single(node, node, 1, 1, tag, 0, second);
     wait_credit(second, 100);
     cycles(8);
-    void'(plan_command(3, second.key(), edge_count + 2, second.id));
+    void'(plan_command(node, second.key(), edge_count + 2, second.id));
     cycles(40);
 
     // Overlap on one port: the second command is dropped and its burst stays live
-    send_single(4, 4, 0, 0, find_tag(4, 0, 0), 0, first);
-    send_single(4, 4, 0, 0, find_tag(4, 0, 0), 0, second);
+    send_single(node, node, 0, 0, find_tag(node, 0, 0), 0, first);
+    send_single(node, node, 0, 0, find_tag(node, 0, 0), 0, second);
     wait_credit(second, 100);
     cycles(4);
-    plan_at(4, first.key(), edge_count + 3, 1, 0, first.id);
-    plan_at(4, second.key(), edge_count + 6, 1, 0, second.id);
+    plan_at(node, first.key(), edge_count + 3, 1, 0, first.id);
+    plan_at(node, second.key(), edge_count + 6, 1, 0, second.id);
     cycles(40);
-    if (!channel[4].key_live(second.key()))
+    if (!channel[node].key_live(second.key()))
       fail("bench: the overlapping command should have been dropped");
-    void'(plan_command(4, second.key(), edge_count + 2, second.id));
+    void'(plan_command(node, second.key(), edge_count + 2, second.id));
     cycles(40);
 
-    // Channel out of range and a training beat in mid-traffic
-    send_single(6, 9, 0, 0, 0, 0, first);
-    send_single(6, 15, 1, 2, 5, 0, second);
+    // Channels out of range, then a training beat after those data beats
+    send_single(node, 8 + node, 0, 0, 0, 0, first);
+    send_single(node, 15 - node, 1, 2, 5, 0, second);
     wait_credit(second, 100);
-    auto_commands = 1;
-    start_fixed(7, 7, 12, 0);
+    inject_training[node] = 1;
     cycles(20);
-    inject_training[7] = 1;
-    drain(1000);
 
     // Stale retirement, then a command for the retired key misses
-    auto_commands = 0;
-    send_single(5, 5, 1, 3, find_tag(5, 1, 3), 0, third);
-    wait_credit(third, 100);
+    send_single(node, node, 1, 3, find_tag(node, 1, 3), 0, first);
+    wait_credit(first, 100);
     cycles(StaleMax + 16);
-    if (channel[5].key_live(third.key()))
+    if (channel[node].key_live(first.key()))
       fail("bench: the stale burst should be retired");
-    command_without_data(5, third.key());
+    command_without_data(node, first.key());
     cycles(40);
+  endtask
+
+  // Every channel takes its 32 slots at once, and each command is sampled
+  // 250 cycles after its burst's report, just before the burst may retire.
+  task automatic table_fill();
+    auto_commands = 1;
+    set_lag(252, 252);
+    for (int i = 0; i < Lanes; i++)
+      start_fixed(i, i, Slots, 1);
+    drain(3000);
+    set_lag(8, 8);
+  endtask
+
+  task automatic test_errors();
+    longint window_start;
+    int     granted;
+    int     finished;
+
+    // All channels at once, each on its own lane
+    auto_commands = 0;
+    finished      = 0;
+    for (int j = 0; j < Channels; j++)
+      fork
+        automatic int node = j;
+        begin
+          errors_on(node);
+          finished++;
+        end
+      join_none
+    while (finished < Channels)
+      cycles(1);
 
     // Misses leave no slot behind: channel 1 keeps full rate at the staging bound
     for (int k = 0; k < 6; k++) begin
@@ -1593,7 +1787,7 @@ module sheepshead_wds_tb;
       cycles(4);
     end
     auto_commands = 1;
-    lag_min[1] = 128 - 14 - LatencyReset;
+    lag_min[1] = 128 - 15 - LatencyReset;
     lag_max[1] = lag_min[1];
     start_fixed(1, 1, 150, 0);
     cycles(300);
@@ -1603,14 +1797,9 @@ module sheepshead_wds_tb;
     if (granted < 59)
       fail($sformatf("channel 1 granted %0d bursts in 240 cycles after misses, expected 60", granted));
     drain(2000);
-    read_counters(4);
-    ring_read(1, RegMiss);
-    ring_read(2, RegMiss);
-    ring_read(3, RegReplaced);
-    ring_read(5, RegMiss);
-    ring_read(5, RegStale);
-    ring_read(6, RegBadChannel);
-    ring_read(7, RegTrainError);
+    table_fill();
+    for (int node = 0; node < Channels; node++)
+      read_counters(node);
     finish_run("");
   endtask
 
@@ -1618,16 +1807,21 @@ module sheepshead_wds_tb;
   // Resets
   // ==========================================================================
 
-  // Ring access that runs while the test drives a reset
-  logic [1:0]  async_status;
-  logic [15:0] async_value;
-  longint      async_edge;
-  bit          async_seen;
-  bit          async_done;
+  // Ring reads of node 0 that run while the test drives a core reset. Each
+  // must be answered as in reset, with the request's data.
+  bit async_done;
 
-  task automatic ring_access_background(int node, logic [7:0] address);
+  task automatic ring_during_reset(int count);
     async_done = 0;
-    ring_access(node, 0, address, 16'h0, async_status, async_value, async_edge, async_seen);
+    for (int k = 0; k < count; k++) begin
+      logic [1:0]  status;
+      logic [15:0] value;
+      longint      sent_edge;
+      bit          seen;
+      ring_access(0, 0, 8'(RegWl0 + 1), 16'hA55A, status, value, sent_edge, seen);
+      if (!seen || status != 2'b01 || value != 16'hA55A)
+        fail($sformatf("ring access %0d around the core reset gave status %b data %h", k, status, value));
+    end
     async_done = 1;
   endtask
 
@@ -1636,6 +1830,15 @@ module sheepshead_wds_tb;
     bit [8:0] lost [$];
     bit [8:0] probe;
     longint   release_at;
+
+    // A ring request whose last byte reaches node 0 at the first ring edge
+    // after the pin falls is still pending when the node sees the reset. In
+    // the bypass round the pin falls a ring cycle earlier, which moves the
+    // response by a cycle, and a second request arrives during the reset.
+    fork
+      ring_during_reset(bypass ? 2 : 1);
+    join_none
+    repeat (bypass ? 3 : 4) @(negedge ring_clk);
     @(negedge core_clk);
     scan_mode = bypass;
     for (int i = 0; i < Lanes; i++)
@@ -1665,10 +1868,7 @@ module sheepshead_wds_tb;
 
     // The synchronizer asserts at the second edge, so the ports are reset from the third
     wp_check_from = edge_count + 3;
-    fork
-      ring_access_background(3, 8'h01);
-    join_none
-    repeat (16) @(posedge ring_clk);
+    repeat (bypass ? 40 : 16) @(posedge ring_clk);
     @(negedge core_clk);
     core_rst_n = 1;
     release_at = edge_count;
@@ -1689,8 +1889,6 @@ module sheepshead_wds_tb;
     auto_commands = 1;
     while (!async_done)
       cycles(1);
-    if (!async_seen || async_status != 2'b01 || async_value != 16'h0)
-      fail($sformatf("ring access during the core reset gave status %b data %h", async_status, async_value));
     wait_lanes_up(800);
     @(negedge core_clk);
     scan_mode = 0;
@@ -1707,20 +1905,88 @@ module sheepshead_wds_tb;
   task automatic test_core_reset();
     ring_write(3, 8'(RegWl0 + 1), 16'd14);
     set_lag(20, 40);
+
+    // Channel 0 runs WL 31 at a fixed lag, so that all five schedule entries
+    // of each port are held when the reset comes.
+    lag_min[0] = 20;
+    lag_max[0] = 20;
+    ring_write(0, RegWl0, 16'd31);
     start_permutation(0, -1);
     traffic_sid[3] = 1;
     cycles(300);
     core_reset_round(0);
+    ring_read(0, RegMiss);
     cycles(300);
     ring_write(3, 8'(RegWl0 + 1), 16'd14);
+    ring_write(0, RegWl0, 16'd31);
     cycles(200);
     core_reset_round(1);
+    ring_read(0, RegMiss);
     cycles(300);
     stop_traffic();
     drain(3000);
     read_counters(3);
     ring_read(3, RegLaneStatus);
     finish_run("");
+  endtask
+
+  // Training beats are sent up to a lane reset, through it and after it. A
+  // beat buffered when the reset arrives must never raise the lane again, so
+  // the host sees the link-down level, and in the runs with a quiet gap after
+  // the release the lane stays down until the first new training beat. The
+  // second reset comes while the lane is still training, while it returns its
+  // credits, or once it is up.
+  task automatic training_across_reset(int lane);
+    int leads [5];
+    leads = '{9, 10, 11, 14, 40};
+    crossbar.lane_hold(lane, Never);
+    for (int variant = 0; variant < 10; variant++) begin
+      bit quiet;
+      int waited;
+      quiet = variant % 2;
+
+      // First reset, then training from the release on
+      lane_negedge(lane);
+      reset_window[lane] = 1;
+      lane_rst_n[lane]   = 0;
+      cycles(24);
+      lane_negedge(lane);
+      lane_rst_n[lane]   = 1;
+      release_edge[lane] = edge_count;
+      train_stream[lane] = 1;
+      cycles(leads[variant / 2]);
+
+      // Second reset with training beats in flight
+      lane_negedge(lane);
+      reset_window[lane] = 1;
+      lane_rst_n[lane]   = 0;
+      cycles(30);
+      if (lane_state[lane] != LaneDown || lane_credit[lane] !== 1'b1)
+        fail($sformatf("lane %0d: no link-down level by the end of its reset", lane));
+      lane_negedge(lane);
+      host_silent[lane]  = quiet;
+      up_gate[lane]      = Never;
+      gate_pending[lane] = 1;
+      release_edge[lane] = Never;
+      lane_rst_n[lane]   = 1;
+      if (quiet) begin
+        cycles(30);
+        host_silent[lane] = 0;
+      end
+
+      waited = 0;
+      while (lane_state[lane] != LaneUp || training_left[lane] != 0) begin
+        cycles(1);
+        waited++;
+        if (waited > 200)
+          fail($sformatf("lane %0d: no credits after training", lane));
+      end
+      note($sformatf("lane %0d up at edge %0d, first training beat after the reset at edge %0d",
+                     lane, up_edge[lane], up_gate[lane]));
+      cycles(10);
+    end
+    train_stream[lane] = 0;
+    crossbar.lane_hold(lane, edge_count + 40);
   endtask
 
   // Lane reset alone at several phases of the burst cadence. Lane 2 shares
@@ -1770,6 +2036,7 @@ module sheepshead_wds_tb;
       fail("no lane reset found a granted burst to complete");
     stop_traffic();
     drain(3000);
+    training_across_reset(1);
 
     // No slot was lost: 32 bursts without commands are all granted at once
     auto_commands = 0;
@@ -1907,6 +2174,18 @@ module sheepshead_wds_tb;
         ring_read(node, 8'(RegWl0 + stack));
       end
 
+    // Writes to absent addresses that differ from a write latency in one
+    // high bit change nothing
+    for (int node = 0; node < Channels; node++) begin
+      for (int bit_index = 4; bit_index < 8; bit_index++)
+        for (int stack = 0; stack < 4; stack++)
+          if (node == 0 || stack == node % 4)
+            ring_write(node, 8'((1 << bit_index) | stack), 16'h001F);
+      for (int stack = 0; stack < 4; stack++)
+        if (node == 0 || stack == node % 4)
+          ring_read(node, 8'(RegWl0 + stack));
+    end
+
     // Counters from traffic, then write clears and saturation
     auto_commands = 0;
     send_single(0, 11, 0, 0, 0, 0, burst);
@@ -1965,10 +2244,13 @@ module sheepshead_wds_tb;
     int limit_us;
     #1;
     case (test_name)
-      "ring":    limit_us = 110;
-      "random":  limit_us = 40;
-      "collide": limit_us = 25;
-      default:   limit_us = 18;
+      "ring":       limit_us = 150;
+      "random":     limit_us = 40;
+      "collide":    limit_us = 40;
+      "errors":     limit_us = 45;
+      "core_reset": limit_us = 30;
+      "lane_reset": limit_us = 27;
+      default:      limit_us = 18;
     endcase
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run did not finish in %0d us", limit_us));

@@ -111,6 +111,8 @@ package wds_ref_model;
     bit           credited;
     bit           granted;
     int           sends;
+    wds_burst     after;
+    longint       not_before;
 
     function new(int id, int lane, int channel, bit pc, bit [1:0] sid, bit [5:0] tag);
       this.id           = id;
@@ -128,6 +130,8 @@ package wds_ref_model;
       this.credited     = 0;
       this.granted      = 0;
       this.sends        = 0;
+      this.after        = null;
+      this.not_before   = 0;
     endfunction
 
     function bit [8:0] key();
@@ -167,7 +171,7 @@ package wds_ref_model;
       this.key         = key;
       this.latency     = latency;
       this.first_half  = sample_edge + latency + ReleaseLatency;
-      this.deadline    = sample_edge + latency - 1;
+      this.deadline    = sample_edge + latency - 2;
       this.state       = CommandArriving;
       this.burst       = null;
       this.expect_miss = 0;
@@ -406,14 +410,16 @@ package wds_ref_model;
       end
     endfunction
 
+    // The partition registers a report before matching, so a report whose
+    // top register loads at edge r meets the lookup of a command sampled at r.
     function void reports(longint edge_index);
-      while (report_edge.size() > 0 && report_edge[0] <= edge_index) begin
+      while (report_edge.size() > 0 && report_edge[0] + 1 <= edge_index) begin
         wds_burst burst;
         longint   reported;
         bit       taken;
         burst    = report_burst.pop_front();
         reported = report_edge.pop_front();
-        if (reported < edge_index)
+        if (reported + 1 < edge_index)
           failure = $sformatf("channel %0d: report of %s entered late", index, burst.name());
         // A command in its lookup cycle goes before older waiting ones.
         taken = 0;
@@ -447,7 +453,7 @@ package wds_ref_model;
 
     function void deadlines(longint edge_index);
       for (int i = waiting.size() - 1; i >= 0; i--)
-        if (waiting[i].deadline <= edge_index) begin
+        if (waiting[i].deadline + 1 <= edge_index) begin
           waiting[i].state = CommandMissed;
           count(CounterMiss, edge_index);
           waiting.delete(i);

@@ -128,6 +128,20 @@ proc ::scan::prune {net} {
 # Swap
 # ----------------------------------------------------------------------------
 
+# The master that an instance has once the swap is done: the SDFH twin of
+# a plain flop that swap_flops replaces, else its own.
+proc ::scan::scan_master {inst keep_patterns} {
+  variable plain_flop
+  set master [$inst getMaster]
+  if {[regexp $plain_flop [$master getName] -> drive flavor] && ![named $inst $keep_patterns]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    if {$twin ne "NULL"} {
+      return $twin
+    }
+  }
+  return $master
+}
+
 # Replace every DFFHQN flop by the SDFH of the same drive and flavor, with
 # SE on the enable port. Flops whose names match keep_patterns stay plain.
 proc ::scan::swap_flops {enable_port keep_patterns} {

@@ -27,8 +27,8 @@ export ABC_CLOCK_PERIOD_IN_PS        = 941
 # ----------------------------------------------------------------------------
 
 # CHAN_VIEWS holds the partition's abstract and one Liberty file per corner,
-# each written in a session of its own (see flow/top.mk).
-CHAN_VIEWS                          ?= build/sheepshead_wds/views
+# each written in a session of its own by the partition's flow.
+CHAN_VIEWS                          ?= build/wds_chan/views
 SRAM_LEF                             = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB                             = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -36,6 +36,14 @@ export ADDITIONAL_LEFS               = $(SRAM_LEF) $(CHAN_VIEWS)/wds_chan.lef
 export ADDITIONAL_LIBS               = $(SRAM_LIB) $(CHAN_VIEWS)/wds_chan_slow.lib
 export ADDITIONAL_SLOW_LIBS          = $(SRAM_LIB) $(CHAN_VIEWS)/wds_chan_slow.lib
 export ADDITIONAL_FAST_LIBS          = $(SRAM_LIB) $(CHAN_VIEWS)/wds_chan_fast.lib
+
+# Synthesis of the top alone, before the partition has views, reads the
+# partition's RTL and keeps wds_chan as a black box.
+ifeq ($(TOP_SYNTH_ALONE),1)
+export VERILOG_FILES                += $(sort $(wildcard rtl/chan/*.sv))
+export SYNTH_BLACKBOXES              = wds_chan
+export ADDITIONAL_LIBS               = $(SRAM_LIB)
+endif
 CHAN_GDS                            ?= build/wds_chan/results/asap7/wds_chan/base/6_final.gds
 export ADDITIONAL_GDS                = $(CHAN_GDS)
 
@@ -81,7 +89,30 @@ export GPL_ROUTABILITY_DRIVEN        = 0
 export SCAN_CHAINS                   = core_clk 24 25 26 27 28 29 30 ring_clk 31
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# SRAM clock pins and strobe inverters are held off the tree while it is
+# built, then hung on register leaves ahead of timing repair.
+export PRE_CTS_TCL                   = $(FLOW_TOP)/pre_cts.tcl
+export POST_CTS_TCL                  = $(FLOW_TOP)/post_cts.tcl
+
+# One tree for registers and clock gates together. By default the clock
+# gates go on a macro tree of their own behind chains of delay buffers, and
+# the gated registers then landed up to 250 ps from the rest, with 5,990
+# hold misses and -289 ps of setup on gate enables, against 3,430 misses
+# and -149 ps here before repair.
+export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                       -buf_list {$(CTS_BUF_LIST)}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MAX_ROUTING_LAYER             = M7
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL          = $(FLOW_TOP)/final_rc.tcl

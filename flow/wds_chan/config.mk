@@ -7,7 +7,7 @@ export DESIGN_NICKNAME               = wds_chan
 
 include flow/common/asap7.mk
 
-FLOW_CHAN                           := flow/wds_chan
+export FLOW_CHAN                     = flow/wds_chan
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -23,7 +23,8 @@ export ABC_CLOCK_PERIOD_IN_PS        = 941
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is sized in PRE_FLOORPLAN_TCL from the synthesized cell area.
+# The outline is sized from the cell area with scan flops, once from the
+# synthesized netlist and again after the swap in POST_FLOORPLAN_TCL.
 export CHAN_WIDTH_UM                 = 40
 export CHAN_UTILIZATION              = 58
 export PRE_FLOORPLAN_TCL             = $(FLOW_CHAN)/outline.tcl
@@ -42,7 +43,9 @@ export IO_PLACER_V                   = M5
 # Scan
 # ----------------------------------------------------------------------------
 
-# Clock port, then the chain numbers that its registers fill.
+# Clock port, then the chain numbers that its registers fill. Synchronizer
+# first stages stay plain flops.
+export SCAN_KEEP_PLAIN               = */sync_stage1*
 export SCAN_CHAINS                   = core_clk 0 lane_clk 1 ring_clk 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_CHAN)/scan_stitch.tcl
 
@@ -50,12 +53,30 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_CHAN)/scan_stitch.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-# Scan flops and port buffers raise the 58% of the floorplan by about ten
-# points, so the target density follows the placed area.
+# Port buffers, repair and the clock tree add several points to the 58%
+# of the floorplan, so the target density leaves room for them.
 export PLACE_DENSITY_LB_ADDON        = 0.10
+
+# Port and repair buffers of global placement get their supply pins there,
+# so that the global-placed database that CI checks has no open supply.
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_COMMON)/post_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One delay cell before each lane capture register covers the hold of the
+# 120 ps minimum input delay against the lane tree, and one after each
+# ring-domain output the shift-mode output hold. It adds about 95 ps at SS
+# and 48 ps at FF.
+export HOLD_DELAY_CELL               = HB4xp67_ASAP7_75t_R
+export POST_CTS_TCL                  = $(FLOW_CHAN)/post_cts.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
+# Signals stay on M2 to M6 under the top's M7 straps. The global router
+# repairs timing and hold at both corners. The ASAP7 technology LEF has no
+# antenna rules, so the antenna repair of both routers finds nothing.
 export MAX_ROUTING_LAYER             = M6
