@@ -62,13 +62,15 @@ module wds_credit (
   assign due  = burst_sent | burst_discarded;
   assign send = lane_up & ~lane_credit & (due | (count != 3'd0));
 
+  // A training beat still buffered when a lane reset arrives must not raise
+  // the lane, so training is ignored from the first cycle of the reset.
   always_ff @(posedge core_clk) begin
     if (core_rst | side_hold) begin
       lane_up <= 1'b0;
       count   <= 3'd0;
     end else if (!lane_up) begin
-      lane_up <= train_up;
-      count   <= train_up ? TRAINING_CREDITS : 3'd0;
+      lane_up <= train_up & ~stop;
+      count   <= (train_up & ~stop) ? TRAINING_CREDITS : 3'd0;
     end else begin
       count   <= count + {2'd0, due} - {2'd0, send};
     end
