@@ -29,26 +29,36 @@ include scripts/checks.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_THREADS := 8
+CI_THREADS := 14
 CI_OUT     := build/signoff/ci
 
 # Bench, design, lock and mutants at both levels; the partition is tested
 # where it stands, by the top bench.
 ci-function:
-	signoff run signoff/sheepshead_wds.toml -j $(CI_THREADS) --out $(CI_OUT)_top --only lock,design,bench,mutants
-	signoff run signoff/wds_chan.toml -j $(CI_THREADS) --out $(CI_OUT)_chan --only lock,design,bench,mutants
+	signoff run signoff/sheepshead_wds.toml -j $(CI_THREADS) --out $(CI_OUT)_top --only lock,design,bench,coverage,mutants
+	signoff run signoff/wds_chan.toml -j $(CI_THREADS) --out $(CI_OUT)_chan --only lock,design,bench,coverage,mutants
 
 # The partition through global placement, with its own checks and the
 # early sign-off of its constraints and taps
+# Global placement leaves cells off their rows, so the floorplan check reads
+# the database after legalization.
 ci-chan:
 	$(MAKE) chan-gpl
-	$(MAKE) chan-check CHECK_DB=$(CHAN_GLOBAL_PLACED)
 	signoff run signoff/wds_chan.toml -j $(CI_THREADS) --out $(CI_OUT)_chan_early --early $(CHAN_GLOBAL_PLACED)
+	$(CHAN_ORFS) do-3_4_place_resized do-3_5_place_dp
+	$(MAKE) chan-check CHECK_DB=$(CHAN_RESULTS)/3_5_place_dp.odb
 
 # The top's constraints on its synthesized netlist
+# The slang front end writes the black-boxed partition with its table depth
+# as a parameter, which OpenSTA cannot read, so the copy for the check drops
+# it. The partition takes no parameter override.
+TOP_EARLY_NETLIST := build/sheepshead_wds/early_netlist.v
+
 ci-top:
 	$(MAKE) top-synth-alone
-	signoff run signoff/sheepshead_wds.toml -j $(CI_THREADS) --out $(CI_OUT)_top_early --early $(TOP_SYNTH_NETLIST)
+	perl -0pe 's/wds_chan\s*#\(\s*\.OUTSTANDING\([^)]*\)\s*\)\s*(u_chan\d)/wds_chan $$1/g' \
+	  $(TOP_SYNTH_NETLIST) > $(TOP_EARLY_NETLIST)
+	signoff run signoff/sheepshead_wds.toml -j $(CI_THREADS) --out $(CI_OUT)_top_early --early $(TOP_EARLY_NETLIST)
 
 ci: ci-function ci-chan ci-top
 

@@ -58,12 +58,10 @@ set_input_delay  {*}$scan_io -max 4000 $timed_inputs
 set_output_delay {*}$scan_io -min 0    [all_outputs]
 set_output_delay {*}$scan_io -max 4000 [all_outputs]
 
-# The reset pins reach the synchronizer flops straight through the
-# scan_mode bypass, and the tester holds them steady while it shifts. As
-# in functional mode, their delay is bounded to one core period and hold
-# and removal are not checked.
-set_max_delay 941 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# The tester holds every reset pin inactive while it shifts. With scan_mode
+# high the pins reach the logic through the synchronizer bypass, so they are
+# held at 1 here. Functional mode times them.
+set_case_analysis 1 $reset_inputs
 
 # ----------------------------------------------------------------------------
 # Functional captures

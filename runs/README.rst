@@ -49,3 +49,12 @@ hold at FF, and area is standard-cell area.
      - none
      - not run
      - not recorded
+   * - chan_route_1
+     - wds_chan
+     - route, sign-off
+     - +18.3
+     - 0
+     - 6.5
+     - none
+     - 0
+     - 3,133.1

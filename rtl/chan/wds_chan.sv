@@ -2,9 +2,7 @@
 // wds_chan.sv  Channel partition: one host lane and one channel
 // ============================================================================
 
-module wds_chan #(
-  parameter int OUTSTANDING = 32
-) (
+module wds_chan (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         lane_clk,
@@ -47,6 +45,11 @@ module wds_chan #(
   input  logic         cmd_pc,
   input  logic [1:0]   cmd_sid
 );
+
+  // The partition is hardened once and its eight copies take no override,
+  // so the table depth is a constant of the module. It was set at trial
+  // synthesis to come nearest 20,000 placed cells.
+  localparam int OUTSTANDING = 32;
 
   logic         core_rst;
   logic         lane_rst;
