@@ -58,3 +58,12 @@ hold at FF, and area is standard-cell area.
      - none
      - 0
      - 3,133.1
+   * - top_cts_1
+     - top
+     - clock tree, global route
+     - -37.7
+     - not recorded
+     - 13.0
+     - 0
+     - not run
+     - not recorded

@@ -111,6 +111,17 @@ export CTS_ARGS                      = -sink_clustering_enable -repair_clock_net
 
 export MAX_ROUTING_LAYER             = M7
 
+# With both corners in one session, repair at global route chased a hold
+# miss on u_chan6/ring_in_data[2] that one corner at a time does not show,
+# and stopped at -63.5 ps after 366 buffers. Hold is repaired after the
+# tree instead.
+export SKIP_INCREMENTAL_REPAIR       = 1
+
+# The kit's technology LEF has no antenna rules, and repair_antennas at
+# global route had not finished after five minutes.
+export SKIP_ANTENNA_REPAIR           = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------

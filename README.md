@@ -20,13 +20,14 @@ ASAP7 as eight hardened channel partitions (`wds_chan`) under the top
 The picture is the placed top of run top_place_1, made by
 `make layout-picture`.
 
-**Status: not signed off.** Both levels are placed at 941 ps and the
-partition is routed to GDS. The top is not routed yet, and `signoff run`
-has not passed at either level.
+**Status: not signed off.** Both levels are placed at 941 ps, the
+partition is routed to GDS, and the top has been through clock tree and
+global routing but not detailed routing. `signoff run` has not passed at
+either level.
 
 ## Targets and measured results
 
-The figures below come from commit FIGURES_COMMIT and the runs named.
+The figures below are those current at commit 2b96132. Each row names the run that gave it, recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,9 +45,9 @@ The figures below come from commit FIGURES_COMMIT and the runs named.
 | Partition start utilization | 58% | 58% at the outline, 59% after the scan swap, 63.9% routed | chan_route_1 |
 | Channels between partitions | 12 um or less | 11.84 um | top_place_1 |
 | Die outline | about 1.6:1 | 416 x 260 um (1.6:1) | top_place_1 |
-| Write-port setup and hold margin at SS (placed, ideal clock) | 350 ps before, 300 ps after | 74 to 88 ps, 128 to 131 ps | top_place_1 |
-| Spread of 73 data pins per write port | 60 ps or less | 13 to 28 ps at SS, 6 to 12 ps at FF (placed) | top_place_1 |
-| Core insertion and skew through the hierarchy | 595 ps, 100 ps | partition alone: 242 ps, 199 ps over all registers (open) | chan_route_1 |
+| Write-port setup and hold margin at SS | 350 ps before, 300 ps after | placed, ideal clock: 74 to 88 ps, 128 to 131 ps; after the tree: -24.6 to -37.4 ps, 68 to 142 ps (open) | top_place_1, top_cts_1 |
+| Spread of 73 data pins per write port | 60 ps or less | placed: 13 to 28 ps at SS; after the tree: 122 to 192 ps at SS, 64 to 98 ps at FF (open) | top_place_1, top_cts_1 |
+| Core insertion and skew through the hierarchy | 595 ps, 100 ps | 629 ps, 252 ps at SS after the top's tree (open); partition alone 242 ps, 199 ps | top_cts_1, chan_route_1 |
 | Lane clock insertion and skew | 350 ps, 80 ps | 186 ps, port registers within 9 ps | chan_route_1 |
 | Static IR drop | 1% partition, 2% top | 0.26% partition, top not measured | chan_route_1 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: every check but `rtl` (layout older than the RTL) and `record`; top: not run | chan_route_1 |
@@ -58,7 +59,7 @@ review table; the two protocol models (`make model`); the reference model
 and the self-checking testbench (eleven runs, all passing on the RTL); the
 full-size RTL of both levels; the constraints of both levels in both modes;
 the partition through routing to GDS with its abstract views; the top
-through placement; the project's own checks, each seen to fail on a bad
+through clock tree and global routing; the project's own checks, each seen to fail on a bad
 input.
 
 Open, with the reason in `signoff/pending` where sign-off reports it:
@@ -67,8 +68,12 @@ Open, with the reason in `signoff/pending` where sign-off reports it:
   three SRAMs per channel, and a slot is held `L + WL + 15` cycles, so full
   rate needs `L + WL + 15 <= 128`. At a lag of 128 and WL = 8 a channel
   runs at about 85%.
-- The top's clock tree, routing, GDS and IR drop, and therefore a whole
-  sign-off run of the top.
+- The top's detailed routing, GDS and IR drop, and therefore a whole
+  sign-off run of the top. After the top's clock tree the write ports miss
+  their window (setup at SS and the 60 ps spread), and core insertion and
+  skew are over their limits (run top_cts_1 gives the causes).
+- The routed partition predates the last release-unit changes, so its
+  sign-off `rtl` check fails until it is rebuilt.
 - The core insertion and skew through the hierarchy, the window-and-spread
   report on the routed top, flat timing and the scan shift simulation of the
   top, which need the routed top.
