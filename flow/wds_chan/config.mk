@@ -65,6 +65,15 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_COMMON)/post_place.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The tree builder puts the clock gates on a tree of their own and pads its
+# branches with delay buffers to match the registers' tree. With its
+# clusters of four gates within 50 um the padding came out uneven, and
+# table entries ended 80 ps apart at SS. Clusters of up to eight gates
+# within 30 um kept the core skew near 40 ps.
+export CTS_ARGS                      = -sink_clustering_enable -repair_clock_nets \
+                                       -buf_list {$(CTS_BUF_LIST)} \
+                                       -macro_clustering_size 8 -macro_clustering_max_diameter 30
+
 # One delay cell before each lane capture register covers the hold of the
 # 120 ps minimum input delay against the lane tree, and one after each
 # ring-domain output the shift-mode output hold. It adds about 95 ps at SS

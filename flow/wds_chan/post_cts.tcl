@@ -75,11 +75,10 @@ utl::info FLW 31 [format "Lane hold: %d x %s, worst hold slack at SS %.1f ps bef
 # ----------------------------------------------------------------------------
 
 # In shift mode every clock pin carries scan_clk, and the output delays
-# count from the mean arrival of all registers, about 190 ps down the core
-# tree at SS. The ring registers sit about 60 ps down their own tree, so
-# their outputs would change 30 ps before the hold window ends. The flow
-# times the functional mode only, so one delay cell goes before each of
-# these ports.
+# count from the mean arrival of all registers, about 220 ps at SS. The
+# ring registers sit about 60 ps down their own tree, so their outputs
+# missed hold by up to 36 ps. The flow times the functional mode only, so
+# one delay cell goes before each of these ports.
 set ring_ports 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![string match {ring_out_*} [$bterm getName]] && [$bterm getName] ne {scan_out[2]}} {
