@@ -27,7 +27,7 @@ either level.
 
 ## Targets and measured results
 
-The figures below are those current at commit 2b96132. Each row names the run that gave it, recorded under `runs/`.
+The figures below are those current at commit 1873473. Each row names the run that gave it, recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
