@@ -67,3 +67,12 @@ hold at FF, and area is standard-cell area.
      - 0
      - not run
      - not recorded
+   * - chan_route_2
+     - wds_chan
+     - route, sign-off
+     - +12.5
+     - 0
+     - 10.6
+     - none
+     - 0
+     - not recorded

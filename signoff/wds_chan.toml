@@ -172,12 +172,6 @@ modes  = ["func"]
 reason = "each reset pin is asserted asynchronously into wds_reset_sync of every domain it reaches and released on that domain's clock"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "lane_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester holds the reset pins steady while it shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_buffer.write_gray*"]
 reason = "Gray write pointer of the elastic buffer, which steps by one code per accepted beat and is cleared only while the core side is held"

@@ -88,4 +88,6 @@ export POST_CTS_TCL                  = $(FLOW_CHAN)/post_cts.tcl
 # Signals stay on M2 to M6 under the top's M7 straps. The global router
 # repairs timing and hold at both corners. The ASAP7 technology LEF has no
 # antenna rules, so the antenna repair of both routers finds nothing.
+# Filler cells close the rows. The platform has no metal fill rules, so
+# there is no density fill.
 export MAX_ROUTING_LAYER             = M6

@@ -27,7 +27,7 @@ either level.
 
 ## Targets and measured results
 
-The figures below are those current at commit 1873473. Each row names the run that gave it, recorded under `runs/`.
+The figures below were last brought up to date in the commit that adds run chan_route_2 (see `git log runs/chan_route_2.rst`). Each row names the run that gave it, recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,19 +38,19 @@ The figures below are those current at commit 1873473. Each row names the run th
 | Pass-through stages | exactly 2 | 2 | bench core_reset |
 | Partition setup at SS after placement | WNS no worse than -47 ps | +50.5 ps | chan_place_2 |
 | Top setup at SS after placement | WNS no worse than -47 ps | +55.1 ps | top_place_1 |
-| Partition setup and hold after routing, sign-off extraction | not negative | +18.3 ps at SS, +6.5 ps at FF | chan_route_1 |
-| Partition cells | about 20,000 (limit 40,000) | 17,605 placed | chan_route_1 |
+| Partition setup and hold after routing, sign-off extraction | not negative | +12.5 ps at SS, +10.6 ps at FF | chan_route_2 |
+| Partition cells | about 20,000 (limit 40,000) | 17,504 placed | chan_route_2 |
 | Top cells | 18,000 planned, 20,000 to 24,500 revised (limit 36,000) | 29,045 placed | top_place_1 |
 | SLVT share | 32% of cells or less | 23.0% partition, 13.8% top | chan_place_1, top_place_1 |
-| Partition start utilization | 58% | 58% at the outline, 59% after the scan swap, 63.9% routed | chan_route_1 |
+| Partition start utilization | 58% | 57.9% after the scan swap, 63.9% routed | chan_route_2 |
 | Channels between partitions | 12 um or less | 11.84 um | top_place_1 |
 | Die outline | about 1.6:1 | 416 x 260 um (1.6:1) | top_place_1 |
 | Write-port setup and hold margin at SS | 350 ps before, 300 ps after | placed, ideal clock: 74 to 88 ps, 128 to 131 ps; after the tree: -24.6 to -37.4 ps, 68 to 142 ps (open) | top_place_1, top_cts_1 |
 | Spread of 73 data pins per write port | 60 ps or less | placed: 13 to 28 ps at SS; after the tree: 122 to 192 ps at SS, 64 to 98 ps at FF (open) | top_place_1, top_cts_1 |
-| Core insertion and skew through the hierarchy | 595 ps, 100 ps | 629 ps, 252 ps at SS after the top's tree (open); partition alone 242 ps, 199 ps | top_cts_1, chan_route_1 |
-| Lane clock insertion and skew | 350 ps, 80 ps | 186 ps, port registers within 9 ps | chan_route_1 |
-| Static IR drop | 1% partition, 2% top | 0.26% partition, top not measured | chan_route_1 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: every check but `rtl` (layout older than the RTL) and `record`; top: not run | chan_route_1 |
+| Core insertion and skew through the hierarchy | 595 ps, 100 ps | 629 ps, 252 ps at SS after the top's tree (open); partition alone 235 to 285 ps, 50.3 ps | top_cts_1, chan_route_2 |
+| Lane clock insertion and skew | 350 ps, 80 ps | partition 179 to 197 ps, 18.0 ps | chan_route_2 |
+| Static IR drop | 1% partition, 2% top | 0.32% partition, top not measured | chan_route_2 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: every check but `record`, which needs a first recorded run; top: not run | chan_route_2 |
 
 ## What is closed and what is open
 
@@ -72,8 +72,9 @@ Open, with the reason in `signoff/pending` where sign-off reports it:
   sign-off run of the top. After the top's clock tree the write ports miss
   their window (setup at SS and the 60 ps spread), and core insertion and
   skew are over their limits (run top_cts_1 gives the causes).
-- The routed partition predates the last release-unit changes, so its
-  sign-off `rtl` check fails until it is rebuilt.
+- The partition's sign-off run still needs `--record` to write its row in
+  `runs/signoff.csv`. The top was placed on views of an earlier partition
+  (128.52 um tall) and must be rebuilt on the current ones (129.06 um).
 - The core insertion and skew through the hierarchy, the window-and-spread
   report on the routed top, flat timing and the scan shift simulation of the
   top, which need the routed top.
