@@ -63,3 +63,40 @@ ci-top:
 ci: ci-function ci-chan ci-top
 
 .PHONY: ci-function ci-chan ci-top
+
+# ----------------------------------------------------------------------------
+# Full build and sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from its RTL to GDS, the partition's views between them, then
+# both sign-off runs and the own checks. A miss in one does not stop the
+# others, and the target fails if any failed.
+signoff:
+	$(MAKE) chan-final
+	$(MAKE) chan-views
+	$(MAKE) top-final
+	@status=0; \
+	$(MAKE) chan-signoff || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract, timing views, netlist, parasitics and constraints of both
+# levels, from the final databases and the sign-off runs' extraction
+HANDOFF := build/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)/$(CHAN_NAME) $(HANDOFF)/$(TOP_NAME)
+	cp $(CHAN_RESULTS)/6_final.gds $(CHAN_RESULTS)/6_final.v $(HANDOFF)/$(CHAN_NAME)/
+	cp $(CHAN_VIEW_DIR)/wds_chan.lef $(CHAN_VIEW_DIR)/wds_chan_*.lib $(HANDOFF)/$(CHAN_NAME)/
+	cp build/signoff/$(CHAN_NAME)/parasitics/*.spef $(HANDOFF)/$(CHAN_NAME)/
+	cp constraints/$(CHAN_NAME)_*.sdc $(HANDOFF)/$(CHAN_NAME)/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(HANDOFF)/$(TOP_NAME)/
+	cp build/signoff/$(TOP_NAME)/parasitics/*.spef $(HANDOFF)/$(TOP_NAME)/
+	cp constraints/$(TOP_NAME)_*.sdc $(HANDOFF)/$(TOP_NAME)/
+
+.PHONY: handoff

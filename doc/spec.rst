@@ -322,6 +322,37 @@ After a ring reset the node raises a new request only once the acknowledge
 of the previous one has fallen. Frames, status codes, access codes and
 registers are given in the Interface Specification, section 6.
 
+4.5 Core clock distribution
+---------------------------
+
+The core clock enters at the west edge. Inside each partition its tree is
+built with the partition, and the partition's Liberty view gives its
+insertion (206 to 268 ps at SS). At the top the tree builder builds a tree
+for the top's own registers and clock gates only. The partition clock pins,
+the SRAM clock pins and the strobe inverters are held off it, and a flow
+hook balances the finished tree at SS in the steps below.
+
+1. Five in six of the top's registers sit behind a clock gate, and a gated
+   register lands 90 to 160 ps after a free one. The free leaves are
+   therefore delayed with delay cells ahead of their leaf buffers, up to the
+   mean arrival of the gated registers. A clock gate on a free leaf is first
+   moved up to the leaf buffer's input net.
+2. A gate whose registers land more than 25 ps before the gated mean gets a
+   delay cell ahead of its clock pin. One whose registers land more than
+   25 ps after it moves one level up the tree, unless its enable has less
+   than 60 ps to spare.
+3. The eight partition pins hang on one spine of three buffers above the
+   partition row, fed from the tree net whose arrival puts the partitions'
+   registers at the top registers' mean.
+4. Each SRAM clock pin has its own buffer. The write clock lands 50 ps after
+   the registers, for the hold of the write inputs, and the read clock
+   10 ps before them. A slot is never read in the cycle in which it is
+   written, so the two clocks of one SRAM need no common edge.
+5. Each strobe inverter joins the tree net whose arrival matches the mean
+   clock arrival of its port's data registers.
+
+The lane clocks and the ring clock have trees of their own in each level.
+
 5 Flow control and rates
 ========================
 
