@@ -144,10 +144,7 @@ set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_data[*] ring_ou
 # Scan chains, idle in functional mode
 # ----------------------------------------------------------------------------
 
-# Chain inputs keep their domain's port budget. The chain outputs carry no
-# data in this mode, so they only have to settle within one cycle of their
-# clock, which keeps them timed without the 470 ps port budget. Chains of
-# the east partitions cross the whole die to the west edge.
+# Chain ends keep their domain's budget so that none is left unconstrained
 set core_chains {24 25 26 27 28 29 30}
 set ring_chains {31}
 
@@ -157,21 +154,21 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set lane_chain [expr {3 * $lane + 1}]
   set_input_delay  -clock lane_clk$lane -max 470 [get_ports "scan_in\[$lane_chain\]"]
   set_input_delay  -clock lane_clk$lane -min 0   [get_ports "scan_in\[$lane_chain\]"]
-  set_output_delay -clock lane_clk$lane -max 0   [get_ports "scan_out\[$lane_chain\]"]
+  set_output_delay -clock lane_clk$lane -max 470 [get_ports "scan_out\[$lane_chain\]"]
   set_output_delay -clock lane_clk$lane -min 0   [get_ports "scan_out\[$lane_chain\]"]
 }
 
 foreach chain $core_chains {
   set_input_delay  {*}$core_outside -max 470 [get_ports "scan_in\[$chain\]"]
   set_input_delay  {*}$core_outside -min 0   [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$core_outside -max 0   [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$core_outside -max 470 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$core_outside -min 0   [get_ports "scan_out\[$chain\]"]
 }
 
 foreach chain $ring_chains {
   set_input_delay  {*}$ring_outside -max 470 [get_ports "scan_in\[$chain\]"]
   set_input_delay  {*}$ring_outside -min 0   [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$ring_outside -max 0   [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$ring_outside -max 470 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$ring_outside -min 0   [get_ports "scan_out\[$chain\]"]
 }
 
