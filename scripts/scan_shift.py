@@ -38,7 +38,7 @@ def fail(message):
 
 def reported_lengths(log_folder):
     """Chain lengths that the flow's stitching printed, by chain number."""
-    pattern = re.compile(r"^scan: chain (\d+) on (\S+) holds (\d+) flops", re.M)
+    pattern = re.compile(r"(?:^scan: chain|Scan chain) (\d+) on (\S+) holds (\d+) flops", re.M)
     lengths = {}
     logs = sorted(Path(log_folder).glob("*.log")) if Path(log_folder).is_dir() else []
     for log in logs:

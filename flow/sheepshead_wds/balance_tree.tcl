@@ -249,7 +249,7 @@ dict for {iterm values} [gated_arrivals] {
     lassign [$gate getLocation] x y
     set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins "[$gate getName]/CLK"] \
       -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \
-      -buffer_name clock_delay -net_name clock_delay]
+      -buffer_name clock_delay -net_name clock_delay_net]
     set inst [sta::sta_to_db_inst $buffer]
     [[$inst findITerm Y] getNet] setSigType CLOCK
     $inst setDoNotTouch 1
@@ -280,7 +280,7 @@ for {set round 1} {$round <= 2} {incr round} {
       while {$wanted > 0.6 * $delay} {
         set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins "[$driver getName]/A"] \
           -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \
-          -buffer_name clock_delay -net_name clock_delay]
+          -buffer_name clock_delay -net_name clock_delay_net]
         set inst [sta::sta_to_db_inst $buffer]
         [[$inst findITerm Y] getNet] setSigType CLOCK
         $inst setDoNotTouch 1
