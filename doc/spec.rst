@@ -138,6 +138,12 @@ credit                 g+4                 Credit of the burst is due
 report                 g+6                 Slot and key reported to the release unit
 =====================  ==================  ==============================================
 
+The output register's clock gate opens on the channel's own receiving
+register, from the cycle after the grant to the last beat, and not on each
+beat's valid bit, which comes from a partition across the die. Between beats
+the register loads a value that nothing reads: the SRAM write and the report
+take it only in the cycle after a beat.
+
 3.2 Command
 -----------
 
@@ -633,8 +639,9 @@ give about 50 ps at FF. This leaves about 47 ps of setup and 123 ps of hold
 margin at SS, and about 40 ps of setup margin at FF. The middle of the SS
 range is near 138 ps, so the number of delay cells in each strobe path is
 tuned from the window-and-spread report of the routed top. The strobe cell
-sits in the port's cluster on the same clock leaf as its 73 registers, and
-each path is balanced by hand against them.
+sits in the port's cluster, and its inverter joins the tree net whose
+arrival matches the mean clock arrival of the port's 73 registers
+(section 4.5).
 
 10 Protocol models
 ==================

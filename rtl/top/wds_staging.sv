@@ -124,10 +124,15 @@ module wds_staging #(
     end
   end
 
-  // Output register, one row write per beat
+  // Output register, one row write per beat. The gate opens for the whole
+  // burst on the local receiving register, not on beat_valid: that comes
+  // from a partition across the die, and with the gate's clock pin ahead of
+  // its registers it missed the gate's setup at SS. Between beats the
+  // register loads an unused value, since the SRAMs and the report read it
+  // only in the cycle after a beat (write_enable).
   wds_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (beat_valid),
+    .enable      (receiving),
     .test_enable (scan_en),
     .gclk        (write_clk)
   );
