@@ -754,3 +754,26 @@ To show that the checks can fail, 16 of the rules were each broken on
 purpose in a copy of a model, and every copy failed. For example, with the
 report not compared with the lookup stage, the release pipeline model shows
 in 6 steps a command that misses while its burst becomes live.
+
+11 Testbench and mutants
+========================
+
+The sign-off mutant run on the top's testbench catches 29 of 30 mutants of
+all kinds and 19 of 20 control mutants. The run ``lane_reset`` holds a
+case for a lane reset that falls after a burst's grant, with an
+out-of-range burst queued behind it. Only the granted burst is credited,
+and the second burst is resent after training (Interface Specification,
+sections 3.2 and 7).
+
+Two mutants survive, and both are equivalent. Each holds the enable of one
+release-table entry's clock gate at 1 (entry 22 of ``u_chan6`` and entry 12
+of ``u_chan2``). The gate clocks the entry's ``key``, ``slot`` and ``age``.
+``key`` and ``slot`` load only on a report written into the entry, which
+also opens the true gate, so the extra clocks leave them unchanged. The
+only extra load is ``age + 1`` on the entry's tick while the entry is not
+valid. ``age`` is read only while the entry is valid, and the entry becomes
+valid only on an allocation, which reloads ``age`` with a value that does
+not depend on the old one. No output of the table can therefore differ. An
+induction proof of a copy of the table against the mutant, with every input
+free, holds this for entry 22 at depth 1 and 2 and for entry 12 at depth 1.
+The proof was run outside the repository and is not part of CI.

@@ -533,7 +533,12 @@ module sheepshead_wds_tb;
   // Inputs change on the falling lane edge and are taken at the next rising one.
   task automatic host_step(int lane);
     longint sample_edge;
-    sample_edge = edges_by(longint'($realtime * 1000.0) + core_low_ps);
+    real    now_ns;
+
+    // A cast of $realtime truncates to whole ns in the simulator, so the
+    // time goes through a real variable first.
+    now_ns      = $realtime;
+    sample_edge = edges_by(longint'(now_ns * 1000.0) + core_low_ps);
     if (wp_strobe !== {16{~core_clk}})
       fail($sformatf("wp_strobe %h while core_clk is %b", wp_strobe, core_clk));
     valid_drive[lane]  = 1'b0;
@@ -1989,6 +1994,94 @@ module sheepshead_wds_tb;
     crossbar.lane_hold(lane, edge_count + 40);
   endtask
 
+  // The pin of a timed lane reset falls at the 11th falling lane edge after
+  // the lane edge that samples beat 0 of a chosen burst. These blocks are
+  // per lane because an event control on lane_clk[lane] in a forked task
+  // also wakes on the other lanes' edges in Verilator.
+  wds_burst timed_burst [Lanes];
+  longint   timed_edge  [Lanes];
+  int       timed_falls [Lanes];
+
+  initial
+    for (int i = 0; i < Lanes; i++) begin
+      timed_burst[i] = null;
+      timed_edge[i]  = Never;
+      timed_falls[i] = 0;
+    end
+
+  for (genvar i = 0; i < Lanes; i++) begin : g_timed_reset
+    always @(posedge lane_clk[i])
+      if (timed_burst[i] != null && valid_drive[i] === 1'b1 && data_drive[i] === timed_burst[i].data[0]) begin
+        timed_burst[i] = null;
+        timed_edge[i]  = edge_count;
+        timed_falls[i] = 11;
+      end
+
+    always @(negedge lane_clk[i])
+      if (timed_falls[i] > 0) begin
+        timed_falls[i]--;
+        if (timed_falls[i] == 0) begin
+          reset_window[i] = 1;
+          lane_rst_n[i]   = 0;
+        end
+      end
+  end
+
+  // An out-of-range burst sent right behind an in-range one reaches the head
+  // of the lane queue four cycles after the grant of the first. A lane reset
+  // that reaches the core side between that grant and that head cycle
+  // completes the granted burst alone. The second burst is emptied with the
+  // queue, so it gets no credit before link-down and the host resends it.
+  task automatic reset_behind_grant(int lane);
+    wds_burst streaming;
+    wds_burst queued;
+    int       latency;
+    if (credits[lane] < 2 || send_queue[lane].size() > 0 || sending[lane] != null)
+      fail($sformatf("bench: lane %0d cannot send two bursts back to back", lane));
+    streaming = make_burst(lane, lane, 0, 2, find_tag(lane, 0, 2));
+    queued    = make_burst(lane, 8 + lane, 1, 2, 0);
+    queued.with_command = 0;
+    timed_burst[lane]   = streaming;
+    timed_edge[lane]    = Never;
+    send_queue[lane].push_back(streaming);
+    send_queue[lane].push_back(queued);
+
+    // The grant is at core edge timed_edge + 10 or 11, four edges before a
+    // credit at the 14th or 15th. The pin falls 10.5 lane cycles after beat
+    // 0 is sampled, between core edges timed_edge + 10 and 12, so the
+    // synchronizer asserts at edge timed_edge + 12 or 13.
+    for (int waited = 0; lane_rst_n[lane] === 1'b1; waited++) begin
+      if (waited > 100)
+        fail($sformatf("bench: lane %0d never sent %s", lane, streaming.name()));
+      cycles(1);
+    end
+    crossbar.lane_hold(lane, Never);
+    cycles(24);
+
+    // Link-down after the granted burst's credit alone
+    if (lane_state[lane] != LaneDown || lane_credit[lane] !== 1'b1)
+      fail($sformatf("lane %0d: no link-down level by the end of its reset", lane));
+    if (!streaming.credited)
+      fail($sformatf("lane %0d: no credit for %s, granted before the lane reset", lane, streaming.name()));
+    latency = int'(streaming.credit_edge - timed_edge[lane]);
+    if (latency != FirstCreditEarly && latency != FirstCreditLate)
+      fail($sformatf("lane %0d: uncontended credit at the %0dth core edge after beat 0, expected the 14th or 15th",
+                     lane, latency));
+    if (queued.credited)
+      fail($sformatf("lane %0d: credit at edge %0d for %s, which reached the head of the lane queue after the reset",
+                     lane, queued.credit_edge, queued.name()));
+
+    // Resent after training, then discarded with its credit
+    lane_negedge(lane);
+    lane_rst_n[lane]   = 1;
+    release_edge[lane] = edge_count;
+    wait_credit(queued, 200);
+    if (queued.sends != 2)
+      fail($sformatf("lane %0d: %s sent %0d times, expected a resend after the reset",
+                     lane, queued.name(), queued.sends));
+    crossbar.lane_hold(lane, edge_count + 40);
+  endtask
+
   // Lane reset alone at several phases of the burst cadence. Lane 2 shares
   // channel 5 with lane 6, which must keep running at full rate.
   task automatic test_lane_reset();
@@ -1997,6 +2090,7 @@ module sheepshead_wds_tb;
     int     credits_before;
     longint window_start;
     int     granted;
+    int     finished;
     set_lag(10, 30);
     start_permutation(0, -1);
     start_fixed(2, 5, -1, 0);
@@ -2036,6 +2130,20 @@ module sheepshead_wds_tb;
       fail("no lane reset found a granted burst to complete");
     stop_traffic();
     drain(3000);
+
+    // Every lane on its own channel, so that each grant is uncontended
+    finished = 0;
+    for (int i = 0; i < Lanes; i++)
+      fork
+        automatic int lane = i;
+        begin
+          reset_behind_grant(lane);
+          finished++;
+        end
+      join_none
+    while (finished < Lanes)
+      cycles(1);
+    drain(1000);
     training_across_reset(1);
 
     // No slot was lost: 32 bursts without commands are all granted at once
