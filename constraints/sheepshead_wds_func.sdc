@@ -172,6 +172,14 @@ foreach chain $ring_chains {
   set_output_delay {*}$ring_outside -min 0   [get_ports "scan_out\[$chain\]"]
 }
 
+# With scan_en low no register loads SI, and scan_out must not be sampled
+# in this mode (Interface Specification, section 1.2). The chain ends'
+# setup is therefore not timed here, which spares the far partitions'
+# chains a 400 um run to the west edge within half a period. Their hold
+# stays timed.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # Resets and clock-domain crossings
 # ----------------------------------------------------------------------------

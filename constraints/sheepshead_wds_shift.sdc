@@ -66,3 +66,17 @@ set_input_delay  {*}$tester -max 4000 $data_inputs
 set_input_delay  {*}$tester -min 0    $data_inputs
 set_output_delay {*}$tester -max 4000 [all_outputs]
 set_output_delay {*}$tester -min 0    [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Functional captures
+# ----------------------------------------------------------------------------
+
+# With scan_en high every scan flop loads SI, so the data inputs of the
+# registers carry nothing that shift depends on, and the synchronizers'
+# first stages, which are no scan flops, hold no chain bit. Their D pins
+# are not timed in this mode. Paths between the clock domains, such as the
+# ring request into the core synchronizer, then need no hold repair for
+# shift. That SI alone is loaded rests on the scan flop's function with
+# SE high; the scan shift simulation shifts every chain of the netlist
+# with scan_en high and the functional logic running.
+set_false_path -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]

@@ -68,7 +68,10 @@ Write port ``k`` serves channel ``k/2`` and pseudo-channel ``k%2``.
 1.2 Scan chains
 ---------------
 
-Each chain holds the registers of one clock domain at one level.
+Each chain holds the registers of one clock domain at one level. A chain
+shifts while ``scan_en`` is high, at the scan clock. In functional mode
+``scan_out`` follows the last register of its chain and must not be
+sampled, and ``scan_in`` is not read.
 
 ==========  ===========================  ===============
 Chain       Registers                    Shift clock pin
