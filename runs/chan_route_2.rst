@@ -56,3 +56,22 @@ inputs in place of about 1,050 buffers.
 Of the 1,024 hold buffers, 778 sit on scan hops and come from the flow's
 15 ps hold margin. The top has to be rebuilt on the views written from this
 database, because the partition is now 129.06 um tall.
+
+5 Rebuild
+=========
+
+The partition was built again from the same RTL and scripts in a new build
+folder, on 8 threads, and gave the same figures (setup 0.012485 ns, hold
+0.010604 ns, 15,409 synthesized cells, 3,144.1 um2 of cells). Its whole
+sign-off run, at patience 3 on a loaded machine, ended as follows. A first
+run at the default patience had stopped the shift-mode timing audit by its
+time-out, so clocks, sdc, constrained and exceptions could not run.
+
+::
+
+    PASS  slack        33 of 33 items passed, 893 s
+    PASS  drc          3 of 3 items passed, 2247 s
+    PASS  ir           2 of 2 items passed, 2272 s
+    PASS  mutants      2 of 2 items passed, 2743 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS wds_chan: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults

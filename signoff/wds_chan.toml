@@ -5,6 +5,10 @@
 include = "signoff/wds_chan.limits.toml"
 design  = "designs/wds_chan.json"
 
+# The runs share the machine with layout runs, and at the default time-outs
+# the shift-mode timing audit was stopped under that load.
+patience = 3
+
 # The stage judged as final. Until the partition is routed, -D final=3_place
 # runs the logic checks on the placed database.
 [vars]
