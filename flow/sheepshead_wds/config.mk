@@ -80,6 +80,14 @@ export PRE_GLOBAL_PLACE_TCL          = $(FLOW_TOP)/clusters.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_TOP)/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.55
 
+# Run top_route_1 left 839 pins over the 320 ps slew limit at SS after
+# routing, so the top keeps 20% of slew and capacitance in hand. Its hold
+# misses after routing (up to 28 ps) are left to the post-route repair: a
+# hold margin of 30 ps here took the resizer past 10,000 buffers on the
+# scan paths (RSZ-0060).
+export SLEW_MARGIN                   = 20
+export CAP_MARGIN                    = 20
+
 # The routability mode reads the partitions' blocked layers as overflow and
 # inflates the top's cells around them, which cost up to 30 minutes a run.
 # Global routing of the placed top shows no overflow without it.

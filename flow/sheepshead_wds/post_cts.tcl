@@ -32,8 +32,13 @@ foreach net [$::block getNets] {
     lappend kept [$driver getInst]
   }
 }
+# Clock gates stay free. No other gate cell may replace them, and a kept
+# gate would stop the slew repair from buffering scan_en ahead of its SE pin
+# (RSZ-3006).
 foreach inst $kept {
-  $inst setDoNotTouch 1
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -60,7 +65,8 @@ set_false_path -to [get_ports {wp_data[*] wp_check[*] wp_valid[*]}]
 # SRAM write inputs need 50 to 90 ps. Each endpoint more than 5 ps short
 # therefore first gets an HB4xp67 delay cell (about 30 ps at FF and 55 ps
 # at SS) at its pin, where its setup has 100 ps to spare, in up to three
-# rounds. The resizer then repairs what is left.
+# rounds. The resizer then repairs what is left. Cell and net names differ,
+# since a netlist cannot hold a wire and an instance of one name.
 unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_L]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
@@ -85,12 +91,16 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin \
       -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \
-      -buffer_name hold_delay -net_name hold_delay
+      -buffer_name hold_delay -net_name hold_delay_net
   }
   utl::info FLW 47 "Hold: round $round, [llength $pins] endpoints took a delay cell"
 }
 
+# The tree balance and the delay cells come after the placement's slew
+# repair, and a delay cell drives a slow edge, so slew and capacitance are
+# repaired again before timing.
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 
 detailed_placement
