@@ -17,8 +17,8 @@ CHAN_LOGS            ?= $(CHAN_WORK)/logs/asap7/$(CHAN_NAME)/base
 TOP_LOGS             ?= $(TOP_WORK)/logs/asap7/$(TOP_NAME)/base
 CHAN_FINAL_ODB       ?= $(CHAN_RESULTS)/6_final.odb
 CHAN_FINAL_V         ?= $(CHAN_RESULTS)/6_final.v
-TOP_FINAL_ODB        ?= $(TOP_RESULTS)/6_final.odb
-TOP_FINAL_V          ?= $(TOP_RESULTS)/6_final.v
+TOP_FINAL_ODB        ?= $(TOP_ECO_RESULTS)/6_final.odb
+TOP_FINAL_V          ?= $(TOP_ECO_RESULTS)/6_final.v
 
 # Timing reads the netlists and parasitics that sign-off extracted from
 # each level's final layout. MODE and CORNER are filled in per session.
@@ -80,14 +80,15 @@ endef
 .PHONY: own-checks check-four-state check-scan-shift check-scan-shift-chan check-scan-shift-top \
         check-slvt-share check-util-channels check-port-window check-clock-tree check-flat-timing \
         check-cases case-four-state case-scan-shift case-slvt-share case-util-channels \
-        case-port-window case-clock-tree case-flat-timing
+        case-port-window case-clock-tree case-flat-timing check-shift-false-path \
+        check-shift-false-path-chan check-shift-false-path-top case-shift-false-path
 
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS           := check-four-state check-scan-shift check-slvt-share check-util-channels \
-                        check-port-window check-clock-tree check-flat-timing
+                        check-port-window check-clock-tree check-flat-timing check-shift-false-path
 
 own-checks:
 	@failed=""; \
@@ -184,7 +185,7 @@ CASE_TIMING_ODB      ?= build/signoff/$(TOP_NAME)/layout/final.odb
 CASE_REGISTER        ?= u_passthrough*
 
 check-cases: case-four-state case-scan-shift case-slvt-share case-util-channels \
-             case-port-window case-clock-tree case-flat-timing
+             case-port-window case-clock-tree case-flat-timing case-shift-false-path
 
 # A copy of the RTL with the reset of one grant-spacing counter removed
 case-four-state:
@@ -238,7 +239,7 @@ case-flat-timing:
 
 # The README's picture, runs/layout_top.png, is made by this target from the
 # top's latest database.
-LAYOUT_DB ?= $(lastword $(sort $(wildcard build/sheepshead_wds/results/asap7/sheepshead_wds/base/[3-6]_*.odb)))
+LAYOUT_DB ?= $(lastword $(sort $(wildcard build/sheepshead_wds/results/asap7/sheepshead_wds/*/[3-6]_*.odb)))
 
 layout-picture:
 	@test -f "$(LAYOUT_DB)" || { echo "layout-picture: no top database" >&2; exit 1; }
@@ -248,3 +249,44 @@ layout-picture:
 	convert build/checks/layout_full.png -resize 900x runs/layout_top.png
 
 .PHONY: layout-picture
+
+# ----------------------------------------------------------------------------
+# Shift-mode false path to D
+# ----------------------------------------------------------------------------
+
+# Proof behind the false path to every register's D pin in both shift SDCs:
+# each scan flop type loads SI alone with SE at 1, and the chains hold only
+# scan flops.
+SHIFT_LIBRARY        ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SHIFT_MACRO_LIBERTY  ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+check-shift-false-path: check-shift-false-path-chan check-shift-false-path-top
+
+check-shift-false-path-chan:
+	@python3 scripts/shift_false_path.py --top $(CHAN_NAME) --netlist $(CHAN_FINAL_V) \
+	  --library $(SHIFT_LIBRARY) --work $(CHECKS_WORK)/shift_false_path/$(CHAN_NAME)
+
+check-shift-false-path-top:
+	@python3 scripts/shift_false_path.py --top $(TOP_NAME) --netlist $(TOP_FINAL_V) --netlist $(CHAN_FINAL_V) \
+	  --liberty $(SHIFT_MACRO_LIBERTY) --library $(SHIFT_LIBRARY) \
+	  --work $(CHECKS_WORK)/shift_false_path/$(TOP_NAME)
+
+# A netlist in which a synchronizer flop feeds a scan input, then a copy of
+# the kit's SEQ Liberty files in which SE at 1 selects D. The copy is made
+# under build/ at run time and links every other kit file.
+CASE_LIBRARY         := $(CASES_WORK)/library
+
+case-shift-false-path:
+	@mkdir -p $(CASES_WORK)
+	@set -o pipefail; CASE_ODB=$(CASE_CHAN_ODB) CASE_NETLIST=$(CASES_WORK)/sync_in_chain.v \
+	  $(OPENROAD_RUN) tests/cases/sync_in_chain.tcl 2>&1 | $(TOOL_QUIET)
+	$(call expect_failure,shift_false_path,check-shift-false-path-chan CHAN_FINAL_V=$(CASES_WORK)/sync_in_chain.v CHECKS_WORK=$(CASES_WORK))
+	@rm -rf $(CASE_LIBRARY)
+	@mkdir -p $(CASE_LIBRARY)
+	@ln -s $(SHIFT_LIBRARY)/* $(CASE_LIBRARY)/
+	@for file in $(SHIFT_LIBRARY)/asap7sc7p5t_SEQ_*.lib; do \
+	  rm $(CASE_LIBRARY)/$$(basename $$file); \
+	  sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "(!D * SE) + (!D * !SI) + (!SE * !SI)"/' \
+	    $$file > $(CASE_LIBRARY)/$$(basename $$file); \
+	done
+	$(call expect_failure,shift_false_path,check-shift-false-path-chan SHIFT_LIBRARY=$(CASE_LIBRARY) CHECKS_WORK=$(CASES_WORK))
