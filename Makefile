@@ -95,7 +95,7 @@ handoff:
 	cp $(CHAN_VIEW_DIR)/wds_chan.lef $(CHAN_VIEW_DIR)/wds_chan_*.lib $(HANDOFF)/$(CHAN_NAME)/
 	cp build/signoff/$(CHAN_NAME)/parasitics/*.spef $(HANDOFF)/$(CHAN_NAME)/
 	cp constraints/$(CHAN_NAME)_*.sdc $(HANDOFF)/$(CHAN_NAME)/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(HANDOFF)/$(TOP_NAME)/
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/$(TOP_NAME)/
 	cp build/signoff/$(TOP_NAME)/parasitics/*.spef $(HANDOFF)/$(TOP_NAME)/
 	cp constraints/$(TOP_NAME)_*.sdc $(HANDOFF)/$(TOP_NAME)/
 

@@ -194,6 +194,11 @@ The items below are open at hand-off.
        requirements (Sheepshead-WDS Specification, section 5.4)
    * - SRAM timing and power
      - Rest on the macro's typical-only view and are estimates
+   * - Top abstract and timing views
+     - ``make handoff`` copies the GDS, netlist, SPEF and SDC of both levels
+       and the partition's LEF and Liberty. The top's own LEF and Liberty and
+       the black-box views of the TSV write driver and the host PHY are not
+       built yet.
    * - Bursts at a core reset
      - Staged bursts are discarded, credited ones too, and their commands
        count as misses (Interface Specification, section 7). The host learns

@@ -476,24 +476,27 @@ partitions at the south edge, the crossbar band lies above the partitions,
 the SRAMs above the band, and the write ports at the north edge. The outline
 is fixed at RTL freeze from the partition's measured size.
 
-The width comes from the partition row:
+The partition measures 40 x 129.06 um (5,162.4 um2), sized by the flow for
+58% start utilization (run chan_route_2). The width comes from
+the partition row:
 
 - eight partitions of 40 um, 8 x 40 = 320 um
-- seven channels of 12 um between them, 84 um
-- 6 um at each end, 12 um
+- seven channels of 11.84 um between them, 82.88 um (12 um at most)
+- 6.34 um at the west end and 6.78 um at the east end
 
-This gives 416 um, and a ratio of 1.6:1 gives 416 / 1.6 = 260 um of height.
-From the south edge the height is taken up as follows:
+This gives 416 um, and a ratio of 1.6:1 gives 416 / 1.6 = 260 um of height,
+a die area of 108,160 um2. From the south edge the height is taken up as
+follows:
 
 - 4 um of rows for the top's port buffers
-- 119 um of partitions
+- 129.06 um of partitions
 - 70 um of crossbar band
 - 33.6 um of SRAMs
 
-These sum to 226.6 um and leave 33.4 um at the north edge for the write-port
-clusters and the first pass-through stage. A partition of 40 x 119 um is
-4,760 um2, and at 58% utilization it holds 2,760 um2 of cells, about
-0.14 um2 per cell for 20,000 cells.
+These sum to 236.7 um and leave 23.3 um at the north edge for the write-port
+clusters and the first pass-through stage. The plan before layout assumed
+a partition of 40 x 119 um, 4,760 um2, which at 58% utilization holds
+2,760 um2 of cells, about 0.14 um2 per cell for 20,000 cells.
 
 6.2 Placement
 -------------

@@ -12,6 +12,8 @@ TOP_NAME          := sheepshead_wds
 TOP_RESULTS       := $(TOP_WORK)/results/asap7/$(TOP_NAME)/base
 TOP_PLACED        := $(TOP_RESULTS)/3_place.odb
 TOP_ROUTED        := $(TOP_RESULTS)/6_final.odb
+TOP_ECO_RESULTS   := $(TOP_WORK)/results/asap7/$(TOP_NAME)/eco
+TOP_ECO_SCRIPT    := flow/sheepshead_wds/eco.tcl
 
 # The partition's flow writes its abstract and one Liberty view per corner
 # (make chan-views), from the routed database once it exists.
@@ -25,12 +27,14 @@ TOP_ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                        CHAN_VIEWS=$(CHAN_VIEWS) \
                        DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+TOP_ECO            = $(TOP_ORFS) FLOW_VARIANT=eco
+
 # The top synthesized with wds_chan as a black box, for the early sign-off
 # in CI, where the partition has no views yet
 TOP_SYNTH_NETLIST := $(TOP_WORK)/results/asap7/$(TOP_NAME)/alone/1_2_yosys.v
 
 .PHONY: top-synth top-synth-alone top-floorplan top-place top-cts top-grt top-route \
-        top-final top-cells top-early top-signoff top-clean
+        top-routed top-eco top-final top-cells top-early top-signoff top-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -63,9 +67,30 @@ top-route:
 	$(TOP_ORFS) grt
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-top-final:
+top-routed:
 	$(TOP_ORFS) route
 	$(TOP_ORFS) do-finish do-gds
+
+# Post-route repair on a copy of the routed database, as the variant eco:
+# shift-mode hold, then slew, capacitance, hold and setup in functional
+# mode on extracted parasitics (flow/sheepshead_wds/eco.tcl). The run
+# passes only if it wrote its database, since ORFS pipes the tool into tee.
+top-eco:
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_eco.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_eco.sdc
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_shift ECO_PHASE=shift RUN_SCRIPT=$(TOP_ECO_SCRIPT) run
+	test -s $(TOP_ECO_RESULTS)/6_0_eco.spef
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_repair ECO_PHASE=repair RUN_SCRIPT=$(TOP_ECO_SCRIPT) run
+	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/6_0_eco.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_ECO_RESULTS)/6_0_eco.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO) do-6_report do-gds
+
+top-final:
+	$(MAKE) top-routed
+	$(MAKE) top-eco
 
 # ----------------------------------------------------------------------------
 # Reports and checks

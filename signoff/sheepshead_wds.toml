@@ -5,20 +5,27 @@
 include = "signoff/sheepshead_wds.limits.toml"
 design  = "design.json"
 
+# The runs share the machine with layout runs, and at the default time-outs
+# the partition's shift-mode timing audit was stopped under that load.
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Build outputs
 # ----------------------------------------------------------------------------
 
+# The final database is the post-route repair's (variant eco), made from
+# the routed one (variant base), which also holds the synthesized netlist.
 [vars]
-results = "build/sheepshead_wds/results/asap7/sheepshead_wds/base"
+flow    = "build/sheepshead_wds/results/asap7/sheepshead_wds"
+variant = "eco"
 views   = "build/wds_chan/views"
 chan    = "build/wds_chan/results/asap7/wds_chan/base"
 stage   = "6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb   = "$results/$stage.odb"
-gds   = "$results/6_final.gds"
+synth = "$flow/base/1_2_yosys.v"
+odb   = "$flow/$variant/$stage.odb"
+gds   = "$flow/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

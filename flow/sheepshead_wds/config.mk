@@ -55,7 +55,7 @@ export GDS_ALLOW_EMPTY               = fake.*
 # ----------------------------------------------------------------------------
 
 # Eight partitions of 40 um with 12 um channels and 6 um ends give 416 um.
-# The height stacks the 4 um port strip, the 119 um partition, the 70 um
+# The height stacks the 4 um port strip, the 129.06 um partition, the 70 um
 # crossbar band, the 33.6 um SRAM row and the write-port strip.
 # The core keeps two rows from the die edge, so that the outer rails and
 # their vias stay whole.
