@@ -76,3 +76,30 @@ hold at FF, and area is standard-cell area.
      - none
      - 0
      - not recorded
+   * - top_cts_2
+     - top
+     - clock tree
+     - -94.1
+     - not recorded
+     - met
+     - not run
+     - not run
+     - not recorded
+   * - top_route_1
+     - top
+     - route, sign-off
+     - -51.5 (registers), -404 (``scan_out[21]``)
+     - not recorded
+     - -27.6 at SS, -16 at FF, -130 in shift
+     - 0
+     - not read
+     - not recorded
+   * - top_route_2
+     - top
+     - route, sign-off before repair
+     - -13.7
+     - -0.020
+     - -10.9 at SS, -46.5 at FF, -74.8 in shift
+     - 0
+     - 0
+     - not recorded

@@ -15,19 +15,23 @@ neighbouring read path passes through in two stages. The block is built in
 ASAP7 as eight hardened channel partitions (`wds_chan`) under the top
 `sheepshead_wds`, with 24 `fakeregfile_128x64` SRAMs.
 
-![Top level after placement: eight partitions along the south edge, three SRAMs above each, the crossbar band between them and the write-port clusters at the north edge](runs/layout_top.png)
+![Top level after routing: eight partitions along the south edge, the crossbar band above them, three SRAMs above each partition and the write-port clusters at the north edge](runs/layout_top.png)
 
-The picture is the placed top of run top_place_1, made by
+The picture is the routed top of run top_route_2, made by
 `make layout-picture`.
 
-**Status: not signed off.** Both levels are placed at 941 ps, the
-partition is routed to GDS, and the top has been through clock tree and
-global routing but not detailed routing. `signoff run` has not passed at
-either level.
+**Status: not signed off.** The partition passes its whole sign-off run
+(SIGNOFF PASS). The top is routed to GDS, and its first sign-off checks
+show misses in setup, hold and slew, listed below and in
+`signoff/pending`. Its post-route repair and whole sign-off run are not
+finished. RTL freeze is not declared yet, because that run may still call
+for an RTL change.
 
 ## Targets and measured results
 
-The figures below were last brought up to date in the commit that adds run chan_route_2 (see `git log runs/chan_route_2.rst`). Each row names the run that gave it, recorded under `runs/`.
+The figures below were brought up to date in the commit that adds run
+top_route_2 (see `git log runs/top_route_2.rst`). Each row names the run
+that gave it, recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,48 +40,64 @@ The figures below were last brought up to date in the commit that adds run chan_
 | Full rate at a command lag of 128 (32 outstanding) | full rate | 1693 (84.7%), open | bench lag128 |
 | Release latency beyond WL | 5 cycles or fewer | 5 | every bench run |
 | Pass-through stages | exactly 2 | 2 | bench core_reset |
-| Partition setup at SS after placement | WNS no worse than -47 ps | +50.5 ps | chan_place_2 |
-| Top setup at SS after placement | WNS no worse than -47 ps | +55.1 ps | top_place_1 |
-| Partition setup and hold after routing, sign-off extraction | not negative | +12.5 ps at SS, +10.6 ps at FF | chan_route_2 |
+| Coverage of lines and branches | 90% | 675 of 675 lines, 277 of 277 branches, 2 points excluded with a reason | sign-off coverage |
+| Mutants caught | sign-off bars | 29 of 30, control 19 of 20; both survivors equivalent (specification, section 11) | sign-off mutants |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | chan_route_2 (rebuild) |
+| Partition setup and hold, sign-off extraction | not negative | +12.5 ps at SS, +10.6 ps at FF | chan_route_2 |
+| Partition IR drop | 1% | 0.32% | chan_route_2 |
 | Partition cells | about 20,000 (limit 40,000) | 17,504 placed | chan_route_2 |
-| Top cells | 18,000 planned, 20,000 to 24,500 revised (limit 36,000) | 29,045 placed | top_place_1 |
-| SLVT share | 32% of cells or less | 23.0% partition, 13.8% top | chan_place_1, top_place_1 |
-| Partition start utilization | 58% | 57.9% after the scan swap, 63.9% routed | chan_route_2 |
-| Channels between partitions | 12 um or less | 11.84 um | top_place_1 |
-| Die outline | about 1.6:1 | 416 x 260 um (1.6:1) | top_place_1 |
-| Write-port setup and hold margin at SS | 350 ps before, 300 ps after | placed, ideal clock: 74 to 88 ps, 128 to 131 ps; after the tree: -24.6 to -37.4 ps, 68 to 142 ps (open) | top_place_1, top_cts_1 |
-| Spread of 73 data pins per write port | 60 ps or less | placed: 13 to 28 ps at SS; after the tree: 122 to 192 ps at SS, 64 to 98 ps at FF (open) | top_place_1, top_cts_1 |
-| Core insertion and skew through the hierarchy | 595 ps, 100 ps | 629 ps, 252 ps at SS after the top's tree (open); partition alone 235 to 285 ps, 50.3 ps | top_cts_1, chan_route_2 |
+| Partition start utilization | 58% | 58.2% | chan_route_2, `make check-util-channels` |
+| Channels between partitions | 12 um or less | 11.84 um | top_route_2 |
+| Die outline | about 1.6:1 | 416 x 260 um, 108,160 um2 (1.6:1) | top_route_2 |
 | Lane clock insertion and skew | 350 ps, 80 ps | partition 179 to 197 ps, 18.0 ps | chan_route_2 |
-| Static IR drop | 1% partition, 2% top | 0.32% partition, top not measured | chan_route_2 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: every check but `record`, which needs a first recorded run; top: not run | chan_route_2 |
+| Top setup, sign-off extraction | not negative | -13.7 ps at SS, 2 endpoints (before the post-route repair) | top_route_2 |
+| Top hold, sign-off extraction | not negative | -10.9 ps at SS, -46.5 ps at FF in functional mode; -74.8 ps at the lane chain's scan_out[1] in shift (before the post-route repair) | top_route_2 |
+| Slew | 320 ps | 437 pins over at SS, worst 548 ps (before the post-route repair) | top_route_2 |
+| Top IR drop | 2% | not yet judged on top_route_2; 4.36% on top_route_1 | top_route_1 |
+| Core insertion and skew through the hierarchy | 595 ps, 100 ps | not yet measured on top_route_2 | |
+| Write-port window and spread at SS and FF | 350 ps before, 300 ps after, spread 60 ps | not yet measured on top_route_2 | |
+| SLVT share | 32% of cells or less | 14.5% partition, 11.3% top, 13.8% of the whole (earlier build) | chan_route_2, top_route_1 |
+| Top sign-off | SIGNOFF PASS | not yet: whole run of top_route_2 under way | top_route_2 |
+
+## Outline
+
+The partition measures 40 x 129.06 um, sized for 58% start utilization,
+and the channels between partitions are 11.84 um (12 um at most). With
+6.34 um and 6.78 um at the ends the partition row is 416 um wide, and the
+ratio of 1.6:1 gives a die of 416 x 260 um, 108,160 um2 (Sheepshead-WDS
+Specification, section 6.1).
 
 ## What is closed and what is open
 
 Closed: the specification, the interface specification and the design
 review table; the two protocol models (`make model`); the reference model
-and the self-checking testbench (eleven runs, all passing on the RTL); the
-full-size RTL of both levels; the constraints of both levels in both modes;
-the partition through routing to GDS with its abstract views; the top
-through clock tree and global routing; the project's own checks, each seen to fail on a bad
-input.
+and the self-checking testbench (eleven runs, all passing on the RTL, with
+coverage of every line and branch); the full-size RTL of both levels; the
+constraints of both levels in both modes, with a proof behind the
+shift-mode false path; the partition through routing to GDS with its
+abstract views and a whole sign-off run that passes; the top routed to GDS
+(run top_route_2); the project's own checks, each seen to fail on a bad
+input; CI on a clean checkout.
 
 Open, with the reason in `signoff/pending` where sign-off reports it:
 
+- The top's post-route repair (`make top-eco`) and the top's whole
+  sign-off run on its result. Before the repair the top misses setup by
+  13.7 ps at two crossbar grants, hold by up to 46.5 ps at FF on inputs
+  into the partitions, the lane chain's scan output in shift, and slew on
+  437 pins.
+- The top's IR drop on the new SRAM grid, estimated at about 2.0% on VDD
+  and 2.2% on VSS against 2%, so VSS may stay over its limit.
 - Full rate at a command lag of 128 cycles. The staging size is fixed at
   three SRAMs per channel, and a slot is held `L + WL + 15` cycles, so full
   rate needs `L + WL + 15 <= 128`. At a lag of 128 and WL = 8 a channel
   runs at about 85%.
-- The top's detailed routing, GDS and IR drop, and therefore a whole
-  sign-off run of the top. After the top's clock tree the write ports miss
-  their window (setup at SS and the 60 ps spread), and core insertion and
-  skew are over their limits (run top_cts_1 gives the causes).
-- The partition's sign-off run still needs `--record` to write its row in
-  `runs/signoff.csv`. The top was placed on views of an earlier partition
-  (128.52 um tall) and must be rebuilt on the current ones (129.06 um).
-- The core insertion and skew through the hierarchy, the window-and-spread
-  report on the routed top, flat timing and the scan shift simulation of the
-  top, which need the routed top.
+- Core insertion and skew through the hierarchy, the window-and-spread
+  report, flat timing and the scan shift simulation of the top, which read
+  the top's sign-off extraction.
+- RTL freeze.
+- The top's own LEF and Liberty, and the black-box views of the TSV write
+  driver and the host PHY, are not built.
 - Timing and power of the SRAM rest on its typical-only view and are
   estimates.
 
@@ -93,22 +113,32 @@ Test command (what CI runs through `.ci/run`):
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-partition through global placement with its constraint, macro and supply
-checks and the floorplan check, and `signoff run --early` on the placed
-partition and on the top's synthesized netlist.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the partition through global placement with its constraint, macro
+and supply checks and the floorplan check, and `signoff run --early` on the
+placed partition and on the top's synthesized netlist.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff` | both levels from RTL to GDS, the partition's views between them, the top's post-route repair, both whole sign-off runs and the own checks |
+| `make handoff` | GDS, netlist, LEF, Liberty, SPEF and SDC of both levels into `build/handoff` |
 | `make bench` | every testbench run on the RTL with Verilator |
 | `make model` | both protocol models (outside CI, about 5 minutes) |
 | `make chan-synth chan-floorplan chan-place chan-cts chan-grt chan-route chan-final` | partition stages, each from the saved database of the one before |
-| `make chan-views` | partition LEF and one Liberty view per corner |
-| `make top-synth top-floorplan top-place` | top stages |
-| `make own-checks` | the project's own checks |
+| `make chan-views` | partition LEF and one Liberty view per corner, each in a session of its own |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-routed` | top stages |
+| `make top-eco` | the top's post-route repair (`flow/sheepshead_wds/eco.tcl`) on a copy of the routed database |
+| `make chan-signoff top-signoff` | a whole sign-off run of one level |
+| `make own-checks` | the project's own checks; `make check-cases` shows each failing on a bad input |
 | `make layout-picture` | the README's picture |
+
+The project's own checks are the scan shift simulation through every chain,
+the proof behind the shift-mode false path to the registers' D pins, the
+four-state reset simulation, flat timing across the hierarchy, core and
+lane insertion and skew through the hierarchy, the write-port window and
+spread, the SLVT share, and partition utilization with channel widths.
 
 ## Contents
 
