@@ -66,6 +66,46 @@ following misses in timing and slew.
     fail hold/shift/FF: -0.019989 ns (at least 0), u_stage0/write_beat[28]$_DFF_P_/QN to u_stage0/u_ram_low/u_sram/wdata_in[28]; 43 of 9380 endpoints miss
     fail slew/func/SS: 437 pins over; worst place17295/A 0.5478 ns (at most 0.32)
 
-The post-route repair (``make top-eco``) lists 45 shift-mode hold ends
-short of 10 ps for its delay cells. Its first try stopped on a port's net
-(RSZ-3001), which was fixed by taking the net from the port's terminal.
+4 Post-route repair
+===================
+
+The post-route repair (``make top-eco``) listed 45 shift-mode hold ends
+short of 10 ps. Its first try stopped on a port's net (RSZ-3001), which is
+now taken from the port's terminal. The second try read the same setup as
+sign-off before repair (``worst slack max -13.72``, ``worst slack min
+-37.02``) and then made these changes::
+
+    [INFO FLW-0063] ECO: 43 shift-mode hold ends took 45 delay cells
+    [INFO RSZ-0038] Inserted 107 buffers in 113 nets.
+    [INFO RSZ-0032] Inserted 382 hold buffers.
+    [INFO FLW-0064] ECO: 538 cells new, resized or moved, 1020 nets to route
+
+Detailed routing of the touched nets then worked over the whole die and
+still held 4,896 violations 19 minutes into its first iteration, so the
+run was stopped before it ended. Why the router reopened so much for 1,020
+nets was not found. The repaired database has therefore not been routed
+or judged.
+
+5 Own checks
+============
+
+The own checks read the sign-off extraction of the routed database before
+repair.
+
+==================================  ==================================  =========================
+Check                               Result                              Limit
+==================================  ==================================  =========================
+Write-port window at SS             setup 31.0 to 77.6 ps, hold 40.4    met
+                                    to 80.3 ps of margin
+Spread of the 73 pins at SS         76.4 to 102.7 ps                    60 ps, missed on all 16
+Window and spread at FF             spread 36.5 to 56.6 ps, setup       met
+                                    45.7 ps, hold 94.1 ps of margin
+Core insertion through the levels   550.4 ps SS, 345.4 ps FF            595 ps, met
+Core skew through the levels        169.9 ps SS, 105.5 ps FF            100 ps, missed
+Lane clocks                         179.9 to 197.8 ps, skew 18.0 ps     350 ps and 80 ps, met
+Shift false path proof              43,531 scan flops, 143 others       passes
+==================================  ==================================  =========================
+
+The top's own registers span 380.5 to 489.6 ps at SS and the partitions'
+470.7 to 550.4 ps, so the partitions sit about 60 ps late and the top's
+earliest registers about 100 ps early.

@@ -140,17 +140,23 @@ unset_dont_use [get_lib_cells */$delay_cell]
 set added 0
 dict for {key count} $needed {
   lassign $key name is_port
-  set pattern [string map {[ \\[ ] \\]} $name]
   for {set cell 0} {$cell < $count} {incr cell} {
     if {$is_port} {
-      set port [get_ports $pattern]
-      set box [[$::block findBTerm $name] getBBox]
+      set bterm [$::block findBTerm $name]
+      set box [$bterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::micron}]
-      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $port] \
+      set net [get_nets [[$bterm getNet] getName]]
+      if {[llength $net] != 1} {
+        utl::error FLW 65 "ECO: no single net found at port $name"
+      }
+      insert_buffer -buffer_cell $delay_cell -net $net \
         -location [list $x $y] -buffer_name eco_shift_delay -net_name eco_shift_delay_net
     } else {
-      set pin [get_pins $pattern]
+      set pin [get_pins $name]
+      if {[llength $pin] != 1} {
+        utl::error FLW 66 "ECO: no single pin found for $name"
+      }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       insert_buffer -buffer_cell $delay_cell -load_pins $pin \
         -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \

@@ -21,16 +21,18 @@ The picture is the routed top of run top_route_2, made by
 `make layout-picture`.
 
 **Status: not signed off.** The partition passes its whole sign-off run
-(SIGNOFF PASS). The top is routed to GDS, and its first sign-off checks
-show misses in setup, hold and slew, listed below and in
-`signoff/pending`. Its post-route repair and whole sign-off run are not
-finished. RTL freeze is not declared yet, because that run may still call
-for an RTL change.
+(SIGNOFF PASS). The top is routed to GDS, and its whole sign-off run
+misses setup by 13.7 ps, hold, slew, clock-pin slew and IR drop, listed
+below and in `signoff/pending`. The post-route repair that should close
+timing and slew has not finished routing. RTL freeze is not declared,
+because no RTL change is yet known to be the last.
 
 ## Targets and measured results
 
-The figures below were brought up to date in the commit that adds run
-top_route_2 (see `git log runs/top_route_2.rst`). Each row names the run
+The figures below come from the whole sign-off run of run top_route_2
+before its post-route repair (`-D variant=base`) and were last brought up
+to date in the commit that adds that run's own-check table (see
+`git log runs/top_route_2.rst`). Each row names the run
 that gave it, recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
@@ -50,14 +52,16 @@ that gave it, recorded under `runs/`.
 | Channels between partitions | 12 um or less | 11.84 um | top_route_2 |
 | Die outline | about 1.6:1 | 416 x 260 um, 108,160 um2 (1.6:1) | top_route_2 |
 | Lane clock insertion and skew | 350 ps, 80 ps | partition 179 to 197 ps, 18.0 ps | chan_route_2 |
-| Top setup, sign-off extraction | not negative | -13.7 ps at SS, 2 endpoints (before the post-route repair) | top_route_2 |
-| Top hold, sign-off extraction | not negative | -10.9 ps at SS, -46.5 ps at FF in functional mode; -74.8 ps at the lane chain's scan_out[1] in shift (before the post-route repair) | top_route_2 |
-| Slew | 320 ps | 437 pins over at SS, worst 548 ps (before the post-route repair) | top_route_2 |
-| Top IR drop | 2% | not yet judged on top_route_2; 4.36% on top_route_1 | top_route_1 |
-| Core insertion and skew through the hierarchy | 595 ps, 100 ps | not yet measured on top_route_2 | |
-| Write-port window and spread at SS and FF | 350 ps before, 300 ps after, spread 60 ps | not yet measured on top_route_2 | |
+| Top setup, sign-off extraction | not negative | -13.7 ps at SS, 2 endpoints | top_route_2 |
+| Top hold, sign-off extraction | not negative | -10.9 ps at SS, -46.5 ps at FF in functional mode; -74.8 ps at the lane chain's scan_out[1] in shift | top_route_2 |
+| Slew | 320 ps | 437 pins over at SS, worst 548 ps | top_route_2 |
+| Clock-pin slew at TT | 60 ps | 44 ring-clock pins over, worst 136.8 ps | top_route_2 |
+| Top IR drop | 2% | 2.84% VSS, 2.55% VDD (4.36% and 4.27% in top_route_1) | top_route_2 |
+| Core insertion and skew through the hierarchy | 595 ps, 100 ps | 550.4 ps and 169.9 ps at SS, 345.4 ps and 105.5 ps at FF | top_route_2, `make check-clock-tree` |
+| Write-port window at SS and FF | 350 ps before, 300 ps after | met, at least 31.0 ps of setup and 40.4 ps of hold margin | top_route_2, `make check-port-window` |
+| Spread of 73 data pins per write port | 60 ps or less | 76.4 to 102.7 ps at SS, 36.5 to 56.6 ps at FF | top_route_2, `make check-port-window` |
 | SLVT share | 32% of cells or less | 14.5% partition, 11.3% top, 13.8% of the whole (earlier build) | chan_route_2, top_route_1 |
-| Top sign-off | SIGNOFF PASS | not yet: whole run of top_route_2 under way | top_route_2 |
+| Top sign-off | SIGNOFF PASS | not passed; misses in electrical, slack, clocks and ir | top_route_2 |
 
 ## Outline
 
@@ -81,21 +85,24 @@ input; CI on a clean checkout.
 
 Open, with the reason in `signoff/pending` where sign-off reports it:
 
-- The top's post-route repair (`make top-eco`) and the top's whole
-  sign-off run on its result. Before the repair the top misses setup by
-  13.7 ps at two crossbar grants, hold by up to 46.5 ps at FF on inputs
-  into the partitions, the lane chain's scan output in shift, and slew on
-  437 pins.
-- The top's IR drop on the new SRAM grid, estimated at about 2.0% on VDD
-  and 2.2% on VSS against 2%, so VSS may stay over its limit.
+- The top's post-route repair (`make top-eco`). It adds 45 shift-mode
+  delay cells, 107 slew buffers and 382 hold buffers, but the routing of
+  the touched nets reopened the whole die and did not finish, so the
+  repaired top has not been routed or judged. The sign-off figures above
+  are those of the routed top before repair.
+- The top's IR drop, 2.84% on VSS and 2.55% on VDD against 2%.
+- Core skew through the hierarchy (169.9 ps at SS against 100 ps) and the
+  spread of each write port's 73 pins (up to 102.7 ps at SS against 60 ps).
+- The ring clock's pin slew at the top, over its 60 ps limit on 44 pins.
+- Flat timing across the hierarchy reads only the top's SDC, so it times
+  the partitions' internal crossings as plain paths; it needs the
+  partitions' crossing exceptions. The scan shift simulation of the top's
+  routed netlist did not finish in this session.
 - Full rate at a command lag of 128 cycles. The staging size is fixed at
   three SRAMs per channel, and a slot is held `L + WL + 15` cycles, so full
   rate needs `L + WL + 15 <= 128`. At a lag of 128 and WL = 8 a channel
   runs at about 85%.
-- Core insertion and skew through the hierarchy, the window-and-spread
-  report, flat timing and the scan shift simulation of the top, which read
-  the top's sign-off extraction.
-- RTL freeze.
+- RTL freeze, which waits for a top that passes its timing.
 - The top's own LEF and Liberty, and the black-box views of the TSV write
   driver and the host PHY, are not built.
 - Timing and power of the SRAM rest on its typical-only view and are
