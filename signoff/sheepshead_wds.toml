@@ -79,6 +79,12 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester holds the r
 
 [[crossing]]
 scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan_en is held low in functional mode, so no register loads SI and scan_in is not read; the SDC therefore leaves its setup untimed"
+
+[[crossing]]
+scheme = "static"
 from   = ["scan_mode"]
 reason = "test mode is set by the tester before any clock runs and held for the whole test"
 
