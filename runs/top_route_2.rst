@@ -119,6 +119,8 @@ Core insertion through the levels   550.4 ps SS, 345.4 ps FF            595 ps, 
 Core skew through the levels        169.9 ps SS, 105.5 ps FF            100 ps, missed
 Lane clocks                         179.9 to 197.8 ps, skew 18.0 ps     350 ps and 80 ps, met
 Shift false path proof              43,531 scan flops, 143 others       passes
+Scan shift simulation               32 chains, 48 to 3,331 flops,       passes
+                                    3,587 shift cycles
 ==================================  ==================================  =========================
 
 The top's own registers span 380.5 to 489.6 ps at SS and the partitions'

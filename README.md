@@ -60,6 +60,7 @@ that gave it, recorded under `runs/`.
 | Core insertion and skew through the hierarchy | 595 ps, 100 ps | 550.4 ps and 169.9 ps at SS, 345.4 ps and 105.5 ps at FF | top_route_2, `make check-clock-tree` |
 | Write-port window at SS and FF | 350 ps before, 300 ps after | met, at least 31.0 ps of setup and 40.4 ps of hold margin | top_route_2, `make check-port-window` |
 | Spread of 73 data pins per write port | 60 ps or less | 76.4 to 102.7 ps at SS, 36.5 to 56.6 ps at FF | top_route_2, `make check-port-window` |
+| Scan shift through every chain | every chain shifts | 32 chains of 48 to 3,331 flops pass on the routed top | top_route_2, `make check-scan-shift` |
 | SLVT share | 32% of cells or less | 14.5% partition, 11.3% top, 13.8% of the whole (earlier build) | chan_route_2, top_route_1 |
 | Top sign-off | SIGNOFF PASS | not passed; misses in electrical, slack, clocks and ir | top_route_2 |
 
@@ -96,8 +97,7 @@ Open, with the reason in `signoff/pending` where sign-off reports it:
 - The ring clock's pin slew at the top, over its 60 ps limit on 44 pins.
 - Flat timing across the hierarchy reads only the top's SDC, so it times
   the partitions' internal crossings as plain paths; it needs the
-  partitions' crossing exceptions. The scan shift simulation of the top's
-  routed netlist did not finish in this session.
+  partitions' crossing exceptions.
 - Full rate at a command lag of 128 cycles. The staging size is fixed at
   three SRAMs per channel, and a slot is held `L + WL + 15` cycles, so full
   rate needs `L + WL + 15 <= 128`. At a lag of 128 and WL = 8 a channel
