@@ -34,7 +34,7 @@ TOP_ECO            = $(TOP_ORFS) FLOW_VARIANT=eco
 TOP_SYNTH_NETLIST := $(TOP_WORK)/results/asap7/$(TOP_NAME)/alone/1_2_yosys.v
 
 .PHONY: top-synth top-synth-alone top-floorplan top-place top-cts top-grt top-route \
-        top-routed top-eco top-final top-cells top-early top-signoff top-clean
+        top-routed top-eco top-eco-repair top-eco-route top-final top-cells top-early top-signoff top-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -71,11 +71,12 @@ top-routed:
 	$(TOP_ORFS) route
 	$(TOP_ORFS) do-finish do-gds
 
-# Post-route repair on a copy of the routed database, as the variant eco:
-# shift-mode hold, then slew, capacitance, hold and setup in functional
-# mode on extracted parasitics (flow/sheepshead_wds/eco.tcl). The run
-# passes only if it wrote its database, since ORFS pipes the tool into tee.
-top-eco:
+# Post-route repair on a copy of the routed database, as the variant eco
+# (flow/sheepshead_wds/eco.tcl): shift-mode hold ends on extracted
+# parasitics, then the clock moves and the functional repair up to global
+# routing, then detailed routing. Each session passes only if it wrote its
+# result, since ORFS pipes the tool into tee.
+top-eco-repair:
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_eco.odb
@@ -83,10 +84,19 @@ top-eco:
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_shift ECO_PHASE=shift RUN_SCRIPT=$(TOP_ECO_SCRIPT) run
 	test -s $(TOP_ECO_RESULTS)/6_0_eco.spef
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_repair ECO_PHASE=repair RUN_SCRIPT=$(TOP_ECO_SCRIPT) run
+	test -s $(TOP_ECO_RESULTS)/6_0_eco_grt.odb
+
+top-eco-route:
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_route ECO_PHASE=route RUN_SCRIPT=$(TOP_ECO_SCRIPT) run
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_0_eco.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_RESULTS)/6_0_eco.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO) do-6_report do-gds
+
+top-eco:
+	$(MAKE) top-eco-repair
+	$(MAKE) top-eco-route
 
 top-final:
 	$(MAKE) top-routed

@@ -3,16 +3,22 @@
 # ============================================================================
 
 # Runs in the flow's environment of the variant eco (make top-eco), on a
-# copy of the routed database, 6_0_eco.odb, in two sessions. ECO_PHASE
+# copy of the routed database, 6_0_eco.odb, in three sessions. ECO_PHASE
 # names the session.
 #
 #   shift   reads the shift-mode SDC, extracts the parasitics, and lists
-#           every hold miss of that mode, which the flow does not time.
-#   repair  reads the functional SDC as the flow does, gives each listed
-#           shift miss its delay cells, repairs slew, capacitance, hold and
-#           setup on the extracted parasitics, legalizes the new and
-#           resized cells alone, routes the nets that they touch, fills,
-#           and writes 6_1_fill.odb for the flow's final report and GDS.
+#           every shift-mode hold end near or below its margin, with the
+#           clock pins that launch and capture it.
+#   repair  reads the functional SDC as the flow does, moves the clock
+#           trees (core clock skew across the hierarchy, ring clock slew),
+#           gives each listed shift end the delay cells that its slack
+#           needs once the clock moves are counted, repairs slew,
+#           capacitance, hold and setup on the extracted parasitics,
+#           legalizes the new and resized cells alone, strips the wires of
+#           every net whose pins changed or moved, routes them globally,
+#           and writes 6_0_eco_grt.odb.
+#   route   routes in detail, fills, and writes 6_1_fill.odb for the
+#           flow's final report and GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -22,15 +28,22 @@ set misses  $results/eco_shift_hold.txt
 set spef    $results/6_0_eco.spef
 
 # Margins in ps. Hold is repaired to 10 ps and setup to 0 at both corners.
+# Shift ends get 5 ps more, since their slack is estimated across the clock
+# moves.
 set hold_margin  10
+set shift_margin 15
 set setup_margin 0
+
+# Shift ends within this much of the margin are listed, since the clock
+# moves can take up to about 70 ps from them.
+set shift_window 90
 
 # A delay cell adds about 55 ps at SS and 30 ps at FF with its load.
 set delay_cell   HB4xp67_ASAP7_75t_L
 set delay_ps     {slow 55.0 fast 30.0}
 
 # ----------------------------------------------------------------------------
-# Shift mode: hold misses
+# Shift mode: hold ends
 # ----------------------------------------------------------------------------
 
 if {$phase eq "shift"} {
@@ -45,28 +58,73 @@ if {$phase eq "shift"} {
   write_spef $spef
   read_spef $spef
 
-  # One line for each endpoint and corner short of the margin: corner,
-  # endpoint, whether it is a port, and its slack in ps.
+  # One line for each endpoint and corner: corner, endpoint, whether it is
+  # a port, slack in ps, the pin that launches it (a register's output, a
+  # partition's output or a port) and the clock pin that captures it
   set file [open $misses w]
   set count 0
   foreach corner $::env(CORNERS) {
     foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                   -endpoint_path_count 1 -slack_max $hold_margin] {
+                   -endpoint_path_count 1 -slack_max [expr {$shift_margin + $shift_window}]] {
       set pin [$end pin]
       set name [get_full_name $pin]
       set slack [expr {[$end slack] * 1e12}]
-      puts $file [format "%s %s %d %.1f" $corner $name [$pin is_top_level_port] $slack]
+      set start [get_full_name [get_property $end startpoint]]
+      # An output port has no capturing pin, and the property then names an
+      # unrelated register.
+      set capture [get_property $end endpoint_clock_pin]
+      if {$capture eq "" || [$pin is_top_level_port]} {
+        set capture "-"
+      } else {
+        set capture [get_full_name $capture]
+      }
+      puts $file [format "%s %s %d %.1f %s %s" $corner $name [$pin is_top_level_port] $slack $start $capture]
       incr count
     }
   }
   close $file
-  utl::info FLW 60 "ECO: $count shift-mode hold ends short of $hold_margin ps"
+  utl::info FLW 60 "ECO: $count shift-mode hold ends within [expr {$shift_margin + $shift_window}] ps"
   report_worst_slack -min
   exit
 }
 
+# ----------------------------------------------------------------------------
+# Routing in detail
+# ----------------------------------------------------------------------------
+
+if {$phase eq "route"} {
+  load_design 6_0_eco_grt.odb 6_0_eco.sdc
+  set ::block [ord::get_db_block]
+
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  orfs_write_db $results/6_1_fill.odb
+
+  # Timing on fresh extraction of the routed result
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_false_path -to [get_ports {wp_data[*] wp_check[*] wp_valid[*]}]
+  set_propagated_clock [all_clocks]
+  source $::env(LAYER_PARASITICS_FILE)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/6_1_eco.spef
+  read_spef $results/6_1_eco.spef
+  puts "ECO after routing"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators -format end
+  exit
+}
+
 if {$phase ne "repair"} {
-  utl::error FLW 61 "ECO_PHASE is $phase, not shift or repair"
+  utl::error FLW 61 "ECO_PHASE is $phase, not shift, repair or route"
 }
 
 # ----------------------------------------------------------------------------
@@ -102,38 +160,299 @@ proc report_state {label} {
 
 report_state "before repair"
 
-# The state before the edits, so that unchanged cells can be held in place
-# and only the nets that the edits touch lose their wires
+# The state before the edits: each cell's master and place, and each
+# signal net's pins, so that unchanged cells can be held in place and only
+# the nets that the edits touch lose their wires
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+proc signal_net {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
 set before {}
 foreach inst [$::block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-remove_fillers
-pin_access
-global_route -start_incremental
+set pins_before {}
+foreach net [$::block getNets] {
+  if {[signal_net $net]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 
 # ----------------------------------------------------------------------------
-# Shift-mode hold misses
+# Clock arrivals of the listed shift ends, before the clock moves
 # ----------------------------------------------------------------------------
 
-# Each endpoint gets as many delay cells as its worse corner needs. A port
-# takes them in a chain ahead of it, a register pin at the pin.
-set needed {}
+# Max arrivals come from the slow corner and min arrivals from the fast one.
+proc clock_arrivals {names} {
+  set found {}
+  foreach name $names {
+    if {$name eq "-"} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    dict set found $name [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $found
+}
+
+set shift_ends {}
+set shift_clock_pins {}
 if {[file exists $misses]} {
   set file [open $misses]
   foreach line [split [read $file] "\n"] {
-    if {[llength $line] != 4} {
+    if {[llength $line] == 0} {
       continue
     }
-    lassign $line corner name is_port slack
-    set count [expr {int(ceil(($hold_margin - $slack) / [dict get $delay_ps $corner]))}]
-    set key [list $name $is_port]
-    if {![dict exists $needed $key] || [dict get $needed $key] < $count} {
-      dict set needed $key $count
+    if {[llength $line] != 6} {
+      utl::error FLW 67 "ECO: unreadable line in $misses: $line"
     }
+    lappend shift_ends $line
+    lappend shift_clock_pins [lindex $line 4] [lindex $line 5]
   }
   close $file
+}
+set shift_clock_pins [lsort -unique $shift_clock_pins]
+set arrivals_before [clock_arrivals $shift_clock_pins]
+
+# ----------------------------------------------------------------------------
+# Core clock: the partitions' branch
+# ----------------------------------------------------------------------------
+
+# Latencies below carry the SDC's late derate, which scales them all alike.
+set late_derate 1.05
+
+# The partitions' registers sat 60 ps behind the top's (clock_tree check,
+# run top_route_2). Their branch loses its feed buffer, so that the root
+# buffer hangs on the feed's own input net.
+proc partition_clock_arrivals {} {
+  set found {}
+  foreach pin [get_pins u_chan*/core_clk] {
+    lappend found [get_property $pin arrival_max_rise]
+  }
+  return $found
+}
+
+set partition_before [partition_clock_arrivals]
+set feed [$::block findInst clock_partition_feed]
+set root [$::block findInst clock_partition_root]
+if {$feed eq "NULL" || $root eq "NULL"} {
+  utl::error FLW 68 "ECO: the partitions' clock branch is not in the database"
+}
+set feed_input  [[$feed findITerm A] getNet]
+set feed_output [[$feed findITerm Y] getNet]
+set root_input  [$root findITerm A]
+foreach object [list $feed $root $feed_input $feed_output] {
+  $object setDoNotTouch 0
+}
+$root_input disconnect
+$root_input connect $feed_input
+odb::dbInst_destroy $feed
+if {[llength [$feed_output getITerms]] == 0} {
+  odb::dbNet_destroy $feed_output
+}
+$root setDoNotTouch 1
+set partition_after [partition_clock_arrivals]
+utl::info FLW 69 [format "ECO: partition clock pins %.1f-%.1f ps before, %.1f-%.1f ps after (slow, derated)" \
+  [tcl::mathfunc::min {*}$partition_before] [tcl::mathfunc::max {*}$partition_before] \
+  [tcl::mathfunc::min {*}$partition_after] [tcl::mathfunc::max {*}$partition_after]]
+
+# ----------------------------------------------------------------------------
+# Incremental global routing
+# ----------------------------------------------------------------------------
+
+# The branch was edited ahead of pin access, since the router's pin data
+# does not follow a deleted cell. The root's input is connected once more
+# so that the router sees its net change.
+remove_fillers
+pin_access
+global_route -start_incremental
+$root setDoNotTouch 0
+$root_input disconnect
+$root_input connect $feed_input
+$root setDoNotTouch 1
+
+# ----------------------------------------------------------------------------
+# Core clock: early top registers
+# ----------------------------------------------------------------------------
+
+# A partition's latest register trails its clock pin by 292.4 ps at SS
+# (clock_tree check, run top_route_2). Top registers earlier than the
+# window below get one more clock buffer stage per round. The write
+# ports' output registers keep their clock, since each port's strobe is
+# balanced against them by hand.
+set partition_insertion 292.4
+set skew_goal           92.0
+
+proc top_register_nets {} {
+  set ::port_nets {}
+  set ::net_objects {}
+  set nets {}
+  foreach pin [get_pins -quiet [all_registers -rise_clock core_clk -clock_pins]] {
+    set name [get_full_name $pin]
+    if {[regexp {^u_chan\d} $name]} {
+      continue
+    }
+    set net_object [get_nets -of_objects $pin]
+    set net [get_full_name $net_object]
+    dict set ::net_objects $net $net_object
+    if {[string match */u_port_pc*/wp_* $name]} {
+      dict set ::port_nets $net 1
+    }
+    dict lappend nets $net [get_property $pin arrival_max_rise]
+  }
+  return $nets
+}
+
+set nets [top_register_nets]
+set top_high 0.0
+dict for {net arrivals} $nets {
+  set top_high [expr {max($top_high, [tcl::mathfunc::max {*}$arrivals])}]
+}
+set high [expr {max($top_high,
+                    [tcl::mathfunc::max {*}$partition_after] + $late_derate * $partition_insertion)}]
+set low  [expr {$high - $late_derate * $skew_goal}]
+utl::info FLW 70 [format "ECO: core clock window %.1f-%.1f ps (slow, derated), top registers up to %.1f" \
+  $low $high $top_high]
+
+set stage_cell BUFx12_ASAP7_75t_L
+set stages 0
+for {set round 0} {$round < 8} {incr round} {
+  set lifted 0
+  dict for {net arrivals} $nets {
+    set early [tcl::mathfunc::min {*}$arrivals]
+    set late  [tcl::mathfunc::max {*}$arrivals]
+    if {[dict exists $::port_nets $net] || $early >= $low || $late + 15.0 > $high} {
+      continue
+    }
+    set net_object [dict get $::net_objects $net]
+    set driver [get_pins -quiet -of_objects $net_object -filter "direction == output"]
+    set loads  [get_pins -quiet -of_objects $net_object -filter "direction == input"]
+    if {[llength $driver] != 1 || [[sta::sta_to_db_net $net_object] isDoNotTouch]} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    insert_buffer -buffer_cell $stage_cell -load_pins $loads \
+      -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \
+      -buffer_name eco_skew -net_name eco_skew_net
+    incr lifted
+  }
+  incr stages $lifted
+  if {$lifted == 0} {
+    break
+  }
+  set nets [top_register_nets]
+}
+
+set top_low $high
+dict for {net arrivals} $nets {
+  if {![dict exists $::port_nets $net]} {
+    set top_low [expr {min($top_low, [tcl::mathfunc::min {*}$arrivals])}]
+  }
+}
+utl::info FLW 71 [format "ECO: %d clock stages added, earliest top register now %.1f ps" $stages $top_low]
+
+# ----------------------------------------------------------------------------
+# Ring clock: long leaf nets
+# ----------------------------------------------------------------------------
+
+# The ring clock's leaves ran up to 470 um from a single buffer, and 44
+# register clock pins missed the 60 ps slew limit. Its net into three
+# partitions reached 400 ps at SS. On every net of the tree, each group of
+# clock pins in a 40 um tile away from the driver gets its own buffer.
+set ring_nets {}
+foreach pin [get_pins -quiet [all_registers -clock ring_clk -clock_pins]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getMTerm] getName] ni {CLK ring_clk}} {
+    continue
+  }
+  set net_object [get_nets -of_objects $pin]
+  dict set ring_objects [get_full_name $net_object] $net_object
+  lassign [$iterm getAvgXY] found x y
+  dict lappend ring_nets [get_full_name $net_object] [list $pin $x $y]
+}
+
+set tile [expr {40 * $::micron}]
+set ring_buffers 0
+dict for {name sinks} $ring_nets {
+  set net_object [dict get $ring_objects $name]
+  set driver [get_pins -quiet -of_objects $net_object -filter "direction == output"]
+  if {[llength $driver] != 1 || [[sta::sta_to_db_net $net_object] isDoNotTouch]} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set groups {}
+  foreach sink $sinks {
+    lassign $sink pin x y
+    dict lappend groups "[expr {$x / $tile}] [expr {$y / $tile}]" $sink
+  }
+  dict for {key members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach member $members {
+      lassign $member pin x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins $pin
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 25 * $::micron} {
+      continue
+    }
+    insert_buffer -buffer_cell $stage_cell -load_pins $pins \
+      -location [list [expr {$x / $::micron}] [expr {$y / $::micron}]] \
+      -buffer_name eco_ring -net_name eco_ring_net
+    incr ring_buffers
+  }
+}
+utl::info FLW 72 "ECO: $ring_buffers ring clock buffers added"
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold ends
+# ----------------------------------------------------------------------------
+
+# A shift end's slack moves with the arrival at its launching pin and at
+# its capturing clock pin.
+# Each end gets as many delay cells as its worse corner needs. A port takes
+# them in a chain ahead of it, a register pin at the pin.
+set arrivals_after [clock_arrivals $shift_clock_pins]
+
+proc clock_move {name corner} {
+  global arrivals_before arrivals_after
+  if {$name eq "-" || ![dict exists $arrivals_before $name] || ![dict exists $arrivals_after $name]} {
+    return 0.0
+  }
+  set index [expr {$corner eq "slow" ? 0 : 1}]
+  return [expr {[lindex [dict get $arrivals_after $name] $index] - [lindex [dict get $arrivals_before $name] $index]}]
+}
+
+set needed {}
+foreach line $shift_ends {
+  lassign $line corner name is_port slack start capture
+  set estimate [expr {$slack + [clock_move $start $corner] - [clock_move $capture $corner]}]
+  if {$estimate >= $shift_margin} {
+    continue
+  }
+  set count [expr {int(ceil(($shift_margin - $estimate) / [dict get $delay_ps $corner]))}]
+  set key [list $name $is_port]
+  if {![dict exists $needed $key] || [dict get $needed $key] < $count} {
+    dict set needed $key $count
+  }
 }
 
 unset_dont_use [get_lib_cells */$delay_cell]
@@ -171,6 +490,7 @@ utl::info FLW 63 "ECO: [dict size $needed] shift-mode hold ends took $added dela
 # Functional repair
 # ----------------------------------------------------------------------------
 
+report_state "after the clock moves"
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
@@ -179,7 +499,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # Placement of new and resized cells
 # ----------------------------------------------------------------------------
 
-set touched {}
 set held {}
 foreach inst [$::block getInsts] {
   set name [$inst getName]
@@ -195,6 +514,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+set touched {}
 foreach inst [$::block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne
@@ -203,15 +523,22 @@ foreach inst [$::block getInsts] {
   }
 }
 
-# Every signal net on a new, resized or moved cell loses its wires and is
-# routed again.
+# Every signal net on a new, resized or moved cell, and every net whose
+# pins changed, loses its wires and is routed again.
 set nets {}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [signal_net $net]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach net [$::block getNets] {
+  set name [$net getName]
+  if {[signal_net $net] && ![dict exists $nets $name]
+      && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set nets $name $net
   }
 }
 dict for {name net} $nets {
@@ -223,23 +550,5 @@ dict for {name net} $nets {
 utl::info FLW 64 "ECO: [llength $touched] cells new, resized or moved, [dict size $nets] nets to route"
 
 global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-# Routing, fill and supplies
-# ----------------------------------------------------------------------------
-
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $results/6_1_fill.odb
-
-# Timing on fresh extraction of the routed result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_1_eco.spef
-read_spef $results/6_1_eco.spef
-report_state "after repair"
+report_state "after repair, before routing (new nets without parasitics)"
+orfs_write_db $results/6_0_eco_grt.odb
