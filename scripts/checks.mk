@@ -29,6 +29,7 @@ TIMING_TOP_SPEF      ?= build/signoff/$(TOP_NAME)/parasitics/CORNER.spef
 TIMING_BLOCK_NETLIST ?= build/signoff/$(CHAN_NAME)/layout/final.v
 TIMING_BLOCK_SPEF    ?= build/signoff/$(CHAN_NAME)/parasitics/CORNER.spef
 TIMING_SDC           ?= constraints/$(TOP_NAME)_MODE.sdc
+TIMING_BLOCK_SDC     ?= constraints/$(CHAN_NAME)_MODE.sdc
 TIMING_CORNERS       ?= SS FF
 TIMING_MODES         ?= func shift
 TIMING_WRITE_PORTS   ?= 16
@@ -53,6 +54,7 @@ failed=0; \
 	    CHECK_BLOCK_NETLIST=$(TIMING_BLOCK_NETLIST) \
 	    CHECK_BLOCK_SPEF=$(subst CORNER,$$corner,$(TIMING_BLOCK_SPEF)) \
 	    CHECK_SDC="$(subst MODE,$$mode,$(TIMING_SDC))" \
+	    CHECK_BLOCK_SDC="$(subst MODE,$$mode,$(TIMING_BLOCK_SDC))" \
 	    CHECK_WRITE_PORTS=$(TIMING_WRITE_PORTS) \
 	      $(STA_RUN) $(1) > $$log 2>&1 || failed=1; \
 	    $(TOOL_QUIET) $$log | grep -e '$(3)' -e '^Error'; \
@@ -80,7 +82,7 @@ endef
 .PHONY: own-checks check-four-state check-scan-shift check-scan-shift-chan check-scan-shift-top \
         check-slvt-share check-util-channels check-port-window check-clock-tree check-flat-timing \
         check-cases case-four-state case-scan-shift case-slvt-share case-util-channels \
-        case-port-window case-clock-tree case-flat-timing check-shift-false-path \
+        case-port-window case-clock-tree case-flat-timing case-flat-timing-exceptions check-shift-false-path \
         check-shift-false-path-chan check-shift-false-path-top case-shift-false-path
 
 # ----------------------------------------------------------------------------
@@ -185,7 +187,8 @@ CASE_TIMING_ODB      ?= build/signoff/$(TOP_NAME)/layout/final.odb
 CASE_REGISTER        ?= u_passthrough*
 
 check-cases: case-four-state case-scan-shift case-slvt-share case-util-channels \
-             case-port-window case-clock-tree case-flat-timing case-shift-false-path
+             case-port-window case-clock-tree case-flat-timing case-flat-timing-exceptions \
+             case-shift-false-path
 
 # A copy of the RTL with the reset of one grant-spacing counter removed
 case-four-state:
@@ -232,6 +235,25 @@ case-flat-timing:
 	  CASE_REGISTER="$(CASE_REGISTER)" CASE_PIN=D \
 	  $(OPENROAD_RUN) tests/cases/insert_delay.tcl 2>&1 | $(TOOL_QUIET)
 	$(call expect_failure,flat_timing,check-flat-timing TIMING_TOP_NETLIST=$(CASES_WORK)/data_delay.v TIMING_MODES=func CHECKS_WORK=$(CASES_WORK))
+	@grep -q '^func  *SS  *setup .* -> u_passthrough' $(CASES_WORK)/flat_timing.log \
+	  || { echo "case flat_timing: the worst setup path is not the delayed register's"; exit 1; }
+
+# The partition's functional SDC without its crossings, then with one line
+# that cannot be mapped onto an instance. The first must fail at a
+# synchronizer, the second on that line.
+case-flat-timing-exceptions:
+	@mkdir -p $(CASES_WORK)/withheld $(CASES_WORK)/unmapped
+	@sed '/^# Resets and clock domain crossings/,$$d' constraints/$(CHAN_NAME)_func.sdc \
+	  > $(CASES_WORK)/withheld/$(CHAN_NAME)_func.sdc
+	$(call expect_failure,flat_timing,check-flat-timing TIMING_BLOCK_SDC=$(CASES_WORK)/withheld/$(CHAN_NAME)_MODE.sdc TIMING_MODES=func TIMING_CORNERS=FF CHECKS_WORK=$(CASES_WORK))
+	@grep -q '^func  *FF  *hold .* -> u_chan[0-7]/.*sync_stage1' $(CASES_WORK)/flat_timing.log \
+	  || { echo "case flat_timing: the worst hold path is not a synchronizer's"; exit 1; }
+	@{ cat constraints/$(CHAN_NAME)_func.sdc; echo 'set_max_time_borrow 100 [get_clocks lane_clk]'; } \
+	  > $(CASES_WORK)/unmapped/$(CHAN_NAME)_func.sdc
+	$(call expect_failure,flat_timing,check-flat-timing TIMING_BLOCK_SDC=$(CASES_WORK)/unmapped/$(CHAN_NAME)_MODE.sdc TIMING_MODES=func TIMING_CORNERS=FF CHECKS_WORK=$(CASES_WORK))
+	@grep -q '^flat_timing FAIL: $(CHAN_NAME)_func.sdc line [0-9]*, u_chan[0-7]: invalid command name "set_max_time_borrow"' \
+	  $(CASES_WORK)/flat_timing.log \
+	  || { echo "case flat_timing: the check did not stop on the line it cannot map"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Layout picture
