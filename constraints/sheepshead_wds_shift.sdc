@@ -80,3 +80,7 @@ set_output_delay {*}$tester -min 0    [all_outputs]
 # SE high; the scan shift simulation shifts every chain of the netlist
 # with scan_en high and the functional logic running.
 set_false_path -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+
+# The ENA pins of the clock gates are not timed either. Their test enable is
+# scan_en, which holds each gate open, so GCLK follows CLK whatever ENA is.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == ENA"]

@@ -71,3 +71,7 @@ set_case_analysis 1 $reset_inputs
 # registers carry nothing in this mode and are not timed. Paths between
 # the clock domains then need no hold repair for shift.
 set_false_path -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+
+# The ENA pins of the clock gates are not timed either. Their test enable is
+# scan_en, which holds each gate open, so GCLK follows CLK whatever ENA is.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]

@@ -276,9 +276,10 @@ layout-picture:
 # Shift-mode false path to D
 # ----------------------------------------------------------------------------
 
-# Proof behind the false path to every register's D pin in both shift SDCs:
-# each scan flop type loads SI alone with SE at 1, and the chains hold only
-# scan flops.
+# Proof behind the false paths to every register's D pin and every clock
+# gate's ENA pin in both shift SDCs: each scan flop type loads SI alone with
+# SE at 1, each clock gate type passes CLK whatever ENA is with SE at 1, the
+# chains hold only scan flops, and scan_en reaches every SE pin.
 SHIFT_LIBRARY        ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SHIFT_MACRO_LIBERTY  ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
@@ -295,8 +296,12 @@ check-shift-false-path-top:
 
 # A netlist in which a synchronizer flop feeds a scan input, then a copy of
 # the kit's SEQ Liberty files in which SE at 1 selects D. The copy is made
-# under build/ at run time and links every other kit file.
+# under build/ at run time and links every other kit file. Then a netlist in
+# which one clock gate's SE is tied low, and a copy of the SEQ files in which
+# that SE no longer opens the clock gate's latch.
 CASE_LIBRARY         := $(CASES_WORK)/library
+CASE_GATE_LIBRARY    := $(CASES_WORK)/gate_library
+CASE_GATE            ?= u_encode/u_gate/u_icg
 
 case-shift-false-path:
 	@mkdir -p $(CASES_WORK)
@@ -312,3 +317,19 @@ case-shift-false-path:
 	    $$file > $(CASE_LIBRARY)/$$(basename $$file); \
 	done
 	$(call expect_failure,shift_false_path,check-shift-false-path-chan SHIFT_LIBRARY=$(CASE_LIBRARY) CHECKS_WORK=$(CASES_WORK))
+	@set -o pipefail; CASE_ODB=$(CASE_CHAN_ODB) CASE_NETLIST=$(CASES_WORK)/gate_test_low.v CASE_GATE=$(CASE_GATE) \
+	  $(OPENROAD_RUN) tests/cases/gate_test_low.tcl 2>&1 | $(TOOL_QUIET)
+	$(call expect_failure,shift_false_path,check-shift-false-path-chan CHAN_FINAL_V=$(CASES_WORK)/gate_test_low.v CHECKS_WORK=$(CASES_WORK))
+	@grep -q '^shift_false_path:   SE of clock gate $(CASE_GATE) comes from logic case_test_low' \
+	  $(CASES_WORK)/shift_false_path.log \
+	  || { echo "case shift_false_path: the failure does not name $(CASE_GATE)"; exit 1; }
+	@rm -rf $(CASE_GATE_LIBRARY)
+	@mkdir -p $(CASE_GATE_LIBRARY)
+	@ln -s $(SHIFT_LIBRARY)/* $(CASE_GATE_LIBRARY)/
+	@for file in $(SHIFT_LIBRARY)/asap7sc7p5t_SEQ_*.lib; do \
+	  rm $(CASE_GATE_LIBRARY)/$$(basename $$file); \
+	  sed 's/L L H : - : H ,/L L H : - : L ,/' $$file > $(CASE_GATE_LIBRARY)/$$(basename $$file); \
+	done
+	$(call expect_failure,shift_false_path,check-shift-false-path-chan SHIFT_LIBRARY=$(CASE_GATE_LIBRARY) CHECKS_WORK=$(CASES_WORK))
+	@grep -q '^shift_false_path: ICG.*SE at 1 does not hold the gate open for every ENA' $(CASES_WORK)/shift_false_path.log \
+	  || { echo "case shift_false_path: the clock gate proof did not fail"; exit 1; }

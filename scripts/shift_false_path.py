@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# shift_false_path.py  Proof of the shift-mode false path to D
+# shift_false_path.py  Proof of the shift false paths to D and ENA
 # ============================================================================
 
 import argparse
@@ -18,6 +18,9 @@ CELL_NAME = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 # string of them is reported rather than followed.
 WALK_LIMIT = 200
 EXAMPLES = 5
+
+# Master names that the shift SDCs' false path to ENA selects
+GATE_PREFIX = "ICG"
 
 
 def fail(message):
@@ -292,7 +295,10 @@ class Cell:
         self.functions = {}
         self.flop = None
         self.latch = False
-        self.clock_gate = False
+        self.clock_gate = None
+        self.gate_pins = {}
+        self.state_functions = {}
+        self.statetable = None
 
     def kind(self):
         inputs = [pin for pin, way in self.directions.items() if way == "input"]
@@ -314,11 +320,14 @@ class Cell:
 
 MARKS = re.compile(r"[{};]")
 GROUP = re.compile(r"(\w+)\s*\(\s*\"?([^\")]*)\"?\s*\)")
+STATETABLE = re.compile(r"statetable\s*\(\s*\"([^\"]*)\"\s*,\s*\"([^\"]*)\"\s*\)")
+GATE_ROLES = {"clock_gate_clock_pin": "clock", "clock_gate_enable_pin": "enable",
+              "clock_gate_test_pin": "test", "clock_gate_out_pin": "output"}
 ATTRIBUTE = re.compile(r"(\w+)\s*:\s*\"?([^\"]*)\"?")
 
 
 def liberty_cells(path, wanted):
-    """Pins, directions, functions and state groups of the wanted cells."""
+    """Pins, directions, functions, state groups and gate roles of the wanted cells."""
     opener = gzip.open if str(path).endswith(".gz") else open
     with opener(path, "rt", errors="replace") as handle:
         text = handle.read()
@@ -334,6 +343,12 @@ def liberty_cells(path, wanted):
             if mark.group() == "{":
                 header = GROUP.match(statement)
                 kind, name = header.groups() if header else (statement, "")
+                table = STATETABLE.match(statement)
+                if table:
+                    kind = "statetable"
+                    if not groups:
+                        cell.statetable = {"inputs": table.group(1).split(),
+                                           "nodes": table.group(2).split(), "table": None}
                 if not groups and kind in ("pin", "bus"):
                     cell.directions.setdefault(name, None)
                 elif not groups and kind == "ff":
@@ -346,17 +361,24 @@ def liberty_cells(path, wanted):
                     break
                 groups.pop()
             else:
-                attribute = ATTRIBUTE.match(statement)
+                attribute = ATTRIBUTE.match(statement.lstrip("\\ \t\r\n"))
                 if not attribute:
                     continue
                 key, value = attribute.group(1), attribute.group(2).strip()
                 if not groups and key == "clock_gating_integrated_cell":
-                    cell.clock_gate = True
+                    cell.clock_gate = value
                 elif len(groups) == 1 and groups[0][0] in ("pin", "bus"):
                     if key == "direction":
                         cell.directions[groups[0][1]] = value
                     elif key == "function":
                         cell.functions[groups[0][1]] = value
+                    elif key == "state_function":
+                        cell.state_functions[groups[0][1]] = value
+                    elif key in GATE_ROLES and value == "true":
+                        cell.gate_pins.setdefault(GATE_ROLES[key], []).append(groups[0][1])
+                elif len(groups) == 1 and groups[0][0] == "statetable" and key == "table":
+                    if cell.statetable is not None:
+                        cell.statetable["table"] = value
                 elif len(groups) == 1 and groups[0][0] == "ff" and key in ("next_state", "clocked_on", "clear", "preset"):
                     cell.flop[key] = value
         cells[cell.name] = cell
@@ -436,17 +458,207 @@ def prove_scan_flop(cell, library, corner, work):
         script = (f"read_liberty -ignore_miss_func {library}; read_verilog {source}; "
                   f"hierarchy -top shift_proof; proc; flatten; opt_clean; "
                   f"sat -seq 2 -prove-skip 1 -prove ok 1 {outcome}")
-        try:
-            subprocess.run(["yosys", "-q", "-l", str(log), "-p", script], capture_output=True, text=True)
-        except OSError as error:
-            fail(f"cannot run yosys: {error}")
-        verdict = re.search(r"SAT proof finished - (?:no )?model found: (SUCCESS|FAIL)", log.read_text(errors="replace"))
+        verdict = sat_verdict(script, log)
         if verdict is None:
             return f"{cell.name} in {library.name}: yosys gave no proof, see {log}"
-        if verdict.group(1) != expected and select:
+        if verdict != expected and select:
             return f"{cell.name} in {library.name}: SE at 1 does not load SI alone, see {log}"
-        if verdict.group(1) != expected:
+        if verdict != expected:
             return f"{cell.name} in {library.name}: SE at 0 loads SI alone too, see {log}"
+    return None
+
+
+def sat_verdict(script, log):
+    try:
+        subprocess.run(["yosys", "-q", "-l", str(log), "-p", script], capture_output=True, text=True)
+    except OSError as error:
+        fail(f"cannot run yosys: {error}")
+    verdict = re.search(r"SAT proof finished - (?:no )?model found: (SUCCESS|FAIL)", log.read_text(errors="replace"))
+    return verdict.group(1) if verdict else None
+
+
+# ----------------------------------------------------------------------------
+# Clock gate function
+# ----------------------------------------------------------------------------
+
+LEVELS = {"L": "0", "H": "1", "-": "?"}
+EXPRESSION = re.compile(r"\s*(?:(?P<name>[A-Za-z_]\w*)|(?P<constant>[01])|(?P<operator>[!&*|+^()]))")
+OPERATORS = {"!": "~", "&": "&", "*": "&", "|": "|", "+": "|", "^": "^", "(": "(", ")": ")"}
+
+
+def gate_roles(cell):
+    """Clock, enable, test and output pins, as the Liberty marks them."""
+    roles = {}
+    for role in ("clock", "enable", "test", "output"):
+        pins = cell.gate_pins.get(role, [])
+        if len(pins) != 1:
+            return None
+        roles[role] = pins[0]
+    return roles
+
+
+# Only the operators below are translated. Implied AND by juxtaposition and
+# the postfix complement are refused rather than guessed at.
+def verilog_expression(text, names):
+    words, position, operand = [], 0, False
+    text = text.strip()
+    while position < len(text):
+        match = EXPRESSION.match(text, position)
+        if match is None:
+            return None
+        position = match.end()
+        kind, value = match.lastgroup, match.group(match.lastgroup)
+        opens = kind in ("name", "constant") or value in ("(", "!")
+        if opens and operand:
+            return None
+        if kind == "name":
+            if value not in names:
+                return None
+            words.append(names[value])
+        elif kind == "constant":
+            words.append(f"1'b{value}")
+        else:
+            words.append(OPERATORS[value])
+        operand = kind in ("name", "constant") or value == ")"
+    return " ".join(words) if words else None
+
+
+def statetable_rows(cell):
+    """Rows of the statetable as (input levels, present, next), or a problem."""
+    table = cell.statetable
+    if table is None or not table["table"]:
+        return None, "has no statetable"
+    if len(table["nodes"]) != 1:
+        return None, f"has a statetable of {len(table['nodes'])} internal nodes, not one"
+    rows = []
+    for text in table["table"].replace("\\", " ").split(","):
+        fields = [field.split() for field in text.split(":")]
+        if (len(fields) != 3 or len(fields[0]) != len(table["inputs"])
+                or len(fields[1]) != 1 or len(fields[2]) != 1
+                or not set(fields[0]) <= {"L", "H", "-"}
+                or fields[1][0] not in ("L", "H", "-") or fields[2][0] not in ("L", "H", "N")):
+            return None, f"has a statetable row {' '.join(text.split())!r} that is not modelled"
+        rows.append((fields[0], fields[1][0], fields[2][0]))
+    return rows, None
+
+
+def statetable_next(rows, levels, present):
+    found = set()
+    for wanted, state, following in rows:
+        if all(want in ("-", have) for want, have in zip(wanted, levels)) and state in ("-", present):
+            found.add(present if following == "N" else following)
+    return found
+
+
+# The model is read from the Liberty's own statetable and GCLK function,
+# because Yosys refuses the cell ("Missing function on output IQ"). Every
+# row is checked here to give one next state for every input and present
+# state, and to be settled after one step, which a level-sensitive table
+# must be for the one-step model to hold.
+def gate_model(cell):
+    """Verilog of the clock gate from its Liberty, or a problem."""
+    roles = gate_roles(cell)
+    if roles is None:
+        return None, "does not mark exactly one clock, enable, test and output pin"
+    rows, problem = statetable_rows(cell)
+    if problem:
+        return None, problem
+    inputs = cell.statetable["inputs"]
+    node = cell.statetable["nodes"][0]
+    pins = sorted(pin for pin, way in cell.directions.items() if way == "input")
+    if sorted(inputs) != pins or pins != sorted((roles["clock"], roles["enable"], roles["test"])):
+        return None, f"has inputs {' '.join(pins)} and a statetable on {' '.join(inputs)}, which is not modelled"
+    for number in range(2 ** (len(inputs) + 1)):
+        bits = format(number, f"0{len(inputs) + 1}b")
+        levels = ["H" if bit == "1" else "L" for bit in bits[:-1]]
+        present = "H" if bits[-1] == "1" else "L"
+        found = statetable_next(rows, levels, present)
+        case = " ".join(f"{pin}={level}" for pin, level in zip(inputs + [node], levels + [present]))
+        if len(found) != 1:
+            return None, f"has a statetable that gives {'/'.join(sorted(found)) or 'nothing'} for {case}"
+        following = found.pop()
+        if statetable_next(rows, levels, following) != {following}:
+            return None, f"has a statetable that does not settle in one step for {case}"
+    function = cell.state_functions.get(roles["output"]) or cell.functions.get(roles["output"])
+    names = {pin: pin for pin in pins}
+    names[node] = node
+    output = verilog_expression(function or "", names)
+    if output is None:
+        return None, f"has a {roles['output']} function {function!r} that is not modelled"
+
+    width = len(inputs) + 1
+    lines = ["module gate_model ("]
+    lines += [f"  input {pin}," for pin in inputs]
+    lines.append("  input present_state,")
+    lines.append(f"  output reg {node},")
+    lines.append(f"  output {roles['output']}")
+    lines.append(");")
+    lines.append("  always @* begin")
+    lines.append(f"    casez ({{{', '.join(inputs)}, present_state}})")
+    for wanted, state, following in rows:
+        pattern = "".join(LEVELS[level] for level in wanted + [state])
+        value = "present_state" if following == "N" else f"1'b{LEVELS[following]}"
+        lines.append(f"      {width}'b{pattern}: {node} = {value};")
+    lines.append(f"      default: {node} = 1'bx;")
+    lines.append("    endcase")
+    lines.append("  end")
+    lines.append(f"  assign {roles['output']} = {output};")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n", None
+
+
+# Two copies of the gate start from one present state, share CLK and SE and
+# take free, separate ENA values. Equal next states and equal GCLK in every
+# case give, by induction from a common state, GCLK independent of ENA for
+# all time. The gate must also open whenever CLK is low and, once open,
+# pass CLK. The same bench with SE at 0 must fail.
+def gate_bench(cell, model, select):
+    roles = gate_roles(cell)
+    node = cell.statetable["nodes"][0]
+    output = roles["output"]
+    copies = []
+    for copy in ("a", "b"):
+        connections = {roles["clock"]: roles["clock"], roles["enable"]: f"enable_{copy}",
+                       roles["test"]: f"1'b{int(select)}"}
+        pins = [f".{pin}({connections[pin]})" for pin in cell.statetable["inputs"]]
+        pins += [".present_state(present_state)", f".{node}(state_{copy})", f".{output}(gate_{copy})"]
+        copies.append(f"  gate_model copy_{copy} ({', '.join(pins)});")
+    proved = "independent && follows" if select else "independent"
+    lines = [model.rstrip("\n"), "", "module gate_proof ("]
+    lines.append(f"  input {roles['clock']},")
+    lines.append("  input enable_a,")
+    lines.append("  input enable_b,")
+    lines.append("  input present_state,")
+    lines.append("  output ok")
+    lines.append(");")
+    lines.append("  wire state_a, state_b, gate_a, gate_b;")
+    lines += copies
+    lines.append("  wire independent = (state_a == state_b) && (gate_a == gate_b);")
+    lines.append(f"  wire follows = ({roles['clock']} || state_a) && (!present_state || gate_a == {roles['clock']});")
+    lines.append(f"  assign ok = {proved};")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def prove_clock_gate(cell, library, corner, work):
+    """SE at 1 leaves GCLK independent of ENA, and SE at 0 does not."""
+    model, problem = gate_model(cell)
+    if problem:
+        return f"{cell.name} in {library.name} {problem}"
+    for select, outcome, expected in ((1, "-verify", "SUCCESS"), (0, "-falsify", "FAIL")):
+        name = f"{cell.name}_{corner}_se{select}"
+        source = work / f"{name}.v"
+        log = work / f"{name}.log"
+        source.write_text(gate_bench(cell, model, select))
+        script = (f"read_verilog {source}; hierarchy -top gate_proof; proc; flatten; opt_clean; "
+                  f"sat -prove ok 1 {outcome}")
+        verdict = sat_verdict(script, log)
+        if verdict is None:
+            return f"{cell.name} in {library.name}: yosys gave no proof, see {log}"
+        if verdict != expected and select:
+            return f"{cell.name} in {library.name}: SE at 1 does not hold the gate open for every ENA, see {log}"
+        if verdict != expected:
+            return f"{cell.name} in {library.name}: SE at 0 leaves GCLK independent of ENA too, see {log}"
     return None
 
 
@@ -636,8 +848,8 @@ def port_bit(bit, port):
 
 
 def check_structure(graph, options):
-    problems = {"SI": [], "SE": [], "scan_out": [], "register": []}
-    counts = {"SI": 0, "SE": 0, "scan_out": 0, "register": 0}
+    problems = {"SI": [], "SE": [], "gate": [], "scan_out": [], "register": []}
+    counts = {"SI": 0, "SE": 0, "gate": 0, "scan_out": 0, "register": 0}
 
     def is_chain_bit(found):
         return found[0] == "scan flop" or (found[0] == "port" and port_bit(found[1], options.scan_in))
@@ -654,6 +866,17 @@ def check_structure(graph, options):
             if found[0] != "port" or found[1] != options.scan_en or inversions % 2:
                 polarity = ", inverted" if inversions % 2 else ""
                 problems["SE"].append(f"SE of {shown(path)} comes from {describe(graph, found)}{polarity}")
+        elif kind == "clock gate":
+            counts["gate"] += 1
+            roles = gate_roles(graph.library[cell])
+            if roles is None:
+                problems["gate"].append(f"{shown(path)} ({cell}) has no single test pin")
+                continue
+            test = roles["test"]
+            found, inversions = graph.source(graph.pin_net(index, test))
+            if found[0] != "port" or found[1] != options.scan_en or inversions % 2:
+                polarity = ", inverted" if inversions % 2 else ""
+                problems["gate"].append(f"{test} of clock gate {shown(path)} comes from {describe(graph, found)}{polarity}")
         elif kind == "register":
             counts["register"] += 1
             cell_pins = graph.library[cell].directions
@@ -684,7 +907,8 @@ def check_structure(graph, options):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Proof that shift mode loads no scan flop from D.")
+    parser = argparse.ArgumentParser(description="Proof that shift mode loads no scan flop from D "
+                                                 "and passes no clock gate's ENA.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True, help="the top's netlist first")
     parser.add_argument("--liberty", action="append", default=[], help="macro Liberty files")
@@ -733,11 +957,13 @@ def main():
         used[cell] = used.get(cell, 0) + 1
     scan_types = sorted(name for name in used if library[name].kind() == "scan flop")
     register_types = sorted(name for name in used if library[name].kind() == "register")
+    gate_types = sorted(name for name in used if library[name].kind() == "clock gate")
     if not scan_types:
         fail(f"{options.top} holds no scan flop")
     note(f"{options.top}, {len(flat.cells)} cells, "
          f"scan flops {', '.join(f'{name} {used[name]}' for name in scan_types)}, "
-         f"other registers {', '.join(f'{name} {used[name]}' for name in register_types) or 'none'}")
+         f"other registers {', '.join(f'{name} {used[name]}' for name in register_types) or 'none'}, "
+         f"clock gates {', '.join(f'{name} {used[name]}' for name in gate_types) or 'none'}")
 
     # Scan flop function
     proofs = work / "proofs"
@@ -759,6 +985,36 @@ def main():
             loads = " and ".join(f"{pin} takes {'!SI' if pin == 'QN' else 'SI'}" for pin in outputs)
             note(f"{name}: with SE at 1 the next {loads} for every D, at {' '.join(corners)}; "
                  f"with SE at 0 the proof fails, as it must")
+
+    # Clock gate function
+    for name in sorted(used):
+        if library[name].kind() == "clock gate" and not name.startswith(GATE_PREFIX):
+            failures.append(f"{name} is a clock gate that the SDC pattern {GATE_PREFIX}* misses")
+        elif library[name].kind() != "clock gate" and name.startswith(GATE_PREFIX):
+            failures.append(f"{name} matches the SDC pattern {GATE_PREFIX}* but is no clock gate")
+    for name in gate_types:
+        if not CELL_NAME.match(name):
+            failures.append(f"{name} is a clock gate from outside the kit, whose function is not proved")
+            continue
+        flavour = CELL_NAME.match(name).group(1)
+        proved = True
+        for corner in corners:
+            found = [(path, liberty_cells(path, {name})) for path in library_files(folder, flavour, corner, "SEQ")]
+            found = [(path, cells[name]) for path, cells in found if name in cells]
+            if len(found) != 1:
+                failures.append(f"{name} is in {len(found)} {corner} SEQ Liberty files, not one")
+                proved = False
+                continue
+            problem = prove_clock_gate(found[0][1], found[0][0], corner, proofs)
+            if problem:
+                failures.append(problem)
+                proved = False
+        if proved:
+            roles = gate_roles(library[name])
+            note(f"{name} ({library[name].clock_gate}): with {roles['test']} at 1 the next state and "
+                 f"{roles['output']} are the same for every {roles['enable']}, and {roles['output']} "
+                 f"follows {roles['clock']} from its first low phase, at {' '.join(corners)}; "
+                 f"with {roles['test']} at 0 the proof fails, as it must")
     for failure in failures:
         note(failure)
 
@@ -767,6 +1023,8 @@ def main():
     counts, problems = check_structure(graph, options)
     labels = (("SI", "SI pins fed by a chain bit", "SI pins fed by other logic"),
               ("SE", f"SE pins fed by {options.scan_en}", f"SE pins not fed by {options.scan_en}"),
+              ("gate", f"clock gate test pins fed by {options.scan_en}",
+               f"clock gate test pins not fed by {options.scan_en}"),
               ("scan_out", f"{options.scan_out} bits fed by a chain bit", f"{options.scan_out} bits fed by other logic"),
               ("register", "other registers that reach no chain pin", "other registers that reach a chain pin"))
     for key, passed, failed in labels:
