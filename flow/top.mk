@@ -29,6 +29,9 @@ TOP_ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_ECO            = $(TOP_ORFS) FLOW_VARIANT=eco
 
+# The repair's detailed routing runs alone on the machine.
+TOP_ECO_ROUTE_THREADS := 14
+
 # The top synthesized with wds_chan as a black box, for the early sign-off
 # in CI, where the partition has no views yet
 TOP_SYNTH_NETLIST := $(TOP_WORK)/results/asap7/$(TOP_NAME)/alone/1_2_yosys.v
@@ -88,7 +91,8 @@ top-eco-repair:
 
 top-eco-route:
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
-	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_route ECO_PHASE=route RUN_SCRIPT=$(TOP_ECO_SCRIPT) run
+	$(TOP_ECO) NUM_CORES=$(TOP_ECO_ROUTE_THREADS) RUN_LOG_NAME_STEM=6_0_eco_route ECO_PHASE=route \
+	  RUN_SCRIPT=$(TOP_ECO_SCRIPT) run
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_0_eco.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_RESULTS)/6_0_eco.sdc $(TOP_ECO_RESULTS)/6_final.sdc

@@ -17,8 +17,8 @@
 #           legalizes the new and resized cells alone, strips the wires of
 #           every net whose pins changed or moved, routes them globally,
 #           and writes 6_0_eco_grt.odb.
-#   route   routes in detail, fills, and writes 6_1_fill.odb for the
-#           flow's final report and GDS.
+#   route   routes the whole die again in detail from the guides, fills,
+#           and writes 6_1_fill.odb for the flow's final report and GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -95,6 +95,16 @@ if {$phase eq "shift"} {
 if {$phase eq "route"} {
   load_design 6_0_eco_grt.odb 6_0_eco.sdc
   set ::block [ord::get_db_block]
+
+  # Every signal wire is removed and the die is routed again from its
+  # guides. Routed incrementally, with the old wires kept, the router
+  # stopped in its third pass with DRT-1231 on a register pin beside the
+  # new cells (run top_eco_1).
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 
   set_thread_count $::env(NUM_CORES)
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
