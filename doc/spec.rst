@@ -359,6 +359,20 @@ hook balances the finished tree at SS in the steps below.
 
 The lane clocks and the ring clock have trees of their own in each level.
 
+After routing, the post-route repair moves the tree once more on the
+extracted parasitics, since the routed top measured 169.9 ps of core skew
+at SS (run top_route_2).
+
+6. The spine loses its feed buffer, and its root buffer hangs on the
+   feed's input net. The partition pins then come 58 ps earlier at SS.
+7. Every top leaf whose registers land more than 92 ps before the latest
+   register of the hierarchy gets one clock buffer stage ahead of its
+   loads, round by round, unless its latest register would pass the
+   window. The write ports' output registers keep their leaves, since each
+   strobe is balanced against them.
+8. Each group of ring-clock pins in a 40 um tile more than 25 um from its
+   driver gets its own buffer, for the 60 ps clock slew limit.
+
 5 Flow control and rates
 ========================
 
