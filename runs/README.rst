@@ -103,3 +103,12 @@ hold at FF, and area is standard-cell area.
      - 0
      - 0
      - not recorded
+   * - top_eco_1
+     - top
+     - post-route repair, sign-off
+     - met
+     - 0
+     - -9.4 at SS, -28.2 at FF, -2.0 in shift
+     - not read
+     - 0
+     - not recorded
