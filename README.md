@@ -30,13 +30,13 @@ and IR drop, listed below and in `signoff/pending`. The RTL is frozen
 
 ## Targets and measured results
 
-The top's figures below come from the whole sign-off run of run
-top_eco_1 (SIGNOFF OPEN: every failed check is on the pending list) and the own checks on its netlist and parasitics, and were last
-brought up to date in the commit that adds that run's record (see
-`git log runs/top_eco_1.rst`). The partition's come from its whole
-sign-off run after the shift-mode change of run top_eco_1 (see
-`git log runs/signoff.csv`). Each row names the run that gave it, recorded
-under `runs/`.
+The top's figures below come from the whole sign-off run of run top_eco_1
+(SIGNOFF OPEN: every failed check is on the pending list) and the own
+checks on its netlist and parasitics, and were last brought up to date in
+the commit that adds that run's record (see `git log runs/top_eco_1.rst`).
+The partition's come from its whole sign-off run after the shift-mode
+change of run top_eco_1 (see `git log runs/signoff.csv`). Each row names
+the run that gave it, recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -163,11 +163,12 @@ Other targets:
 | `make own-checks` | the project's own checks; `make check-cases` shows each failing on a bad input |
 | `make layout-picture` | the README's picture |
 
-The project's own checks are the scan shift simulation through every chain,
-the proof behind the shift-mode false paths to the registers' D pins and the clock gates' enables, the
-four-state reset simulation, flat timing across the hierarchy, core and
-lane insertion and skew through the hierarchy, the write-port window and
-spread, the SLVT share, and partition utilization with channel widths.
+The project's own checks are the scan shift simulation through every
+chain, the proof behind the shift-mode false paths to the registers' D
+pins and the clock gates' enables, the four-state reset simulation, flat
+timing across the hierarchy, core and lane insertion and skew through the
+hierarchy, the write-port window and spread, the SLVT share, and partition
+utilization with channel widths.
 
 ## Contents
 
