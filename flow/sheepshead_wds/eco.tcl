@@ -259,22 +259,29 @@ proc partition_clock_arrivals {} {
 set partition_before [partition_clock_arrivals]
 set feed [$::block findInst clock_partition_feed]
 set root [$::block findInst clock_partition_root]
-if {$feed eq "NULL" || $root eq "NULL"} {
+if {$root eq "NULL"} {
   utl::error FLW 68 "ECO: the partitions' clock branch is not in the database"
 }
-set feed_input  [[$feed findITerm A] getNet]
-set feed_output [[$feed findITerm Y] getNet]
-set root_input  [$root findITerm A]
-foreach object [list $feed $root $feed_input $feed_output] {
-  $object setDoNotTouch 0
+
+# A database that has been through this repair has no feed buffer left.
+set branch_moved [expr {$feed ne "NULL"}]
+if {$branch_moved} {
+  set feed_input  [[$feed findITerm A] getNet]
+  set feed_output [[$feed findITerm Y] getNet]
+  set root_input  [$root findITerm A]
+  foreach object [list $feed $root $feed_input $feed_output] {
+    $object setDoNotTouch 0
+  }
+  $root_input disconnect
+  $root_input connect $feed_input
+  odb::dbInst_destroy $feed
+  if {[llength [$feed_output getITerms]] == 0} {
+    odb::dbNet_destroy $feed_output
+  }
+  $root setDoNotTouch 1
+} else {
+  utl::info FLW 73 "ECO: the partitions' branch has no feed buffer and is left as it is"
 }
-$root_input disconnect
-$root_input connect $feed_input
-odb::dbInst_destroy $feed
-if {[llength [$feed_output getITerms]] == 0} {
-  odb::dbNet_destroy $feed_output
-}
-$root setDoNotTouch 1
 set partition_after [partition_clock_arrivals]
 utl::info FLW 69 [format "ECO: partition clock pins %.1f-%.1f ps before, %.1f-%.1f ps after (slow, derated)" \
   [tcl::mathfunc::min {*}$partition_before] [tcl::mathfunc::max {*}$partition_before] \
@@ -290,10 +297,12 @@ utl::info FLW 69 [format "ECO: partition clock pins %.1f-%.1f ps before, %.1f-%.
 remove_fillers
 pin_access
 global_route -start_incremental
-$root setDoNotTouch 0
-$root_input disconnect
-$root_input connect $feed_input
-$root setDoNotTouch 1
+if {$branch_moved} {
+  $root setDoNotTouch 0
+  $root_input disconnect
+  $root_input connect $feed_input
+  $root setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Core clock: early top registers
