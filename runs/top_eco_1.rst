@@ -145,5 +145,11 @@ exceptions, gives setup -7.8 ps at SS and the hold misses listed above;
 
 A second repair round on this routing, with hold, slew and the clock-pin
 slew repaired on the final wires and routed incrementally, is the next
-step. The partitions' branch needs its root buffer nearer the feed net's
-driver, or a stronger one, to reach the 58 ps that the estimate promised.
+step. A trial of that round (the repair session up to its clock moves, on this
+run's database) read the partition clock pins at 234.0 to 259.3 ps at SS
+with the derate, against 245.5 to 270.9 ps before this run, so the branch
+gained 11 ps and not the 58 ps estimated, since the root's new input wire
+had no parasitics in the estimate. The branch needs its root buffer nearer
+the feed net's driver, or a stronger one. The trial then stopped on a core
+leaf whose loads cannot take a buffer (RSZ-3006), which the lifting loop
+must skip.
