@@ -138,7 +138,9 @@ meets the window at both corners and misses the spread at SS (76.3 to
 102.7 ps); ``make check-flat-timing``, now with the partitions'
 exceptions, gives setup -7.8 ps at SS and the hold misses listed above;
 ``make check-shift-false-path-top`` passes, with 585 clock gates proved;
-``make check-slvt-share`` passes (14.2% of the whole design).
+``make check-slvt-share`` passes (14.2% of the whole design);
+``make check-scan-shift-top`` shifts all 32 chains of the repaired
+netlist (``scan_shift PASS: 32 chains``).
 
 6 Next
 ======

@@ -64,7 +64,7 @@ the run that gave it, recorded under `runs/`.
 | Flat timing across the hierarchy | not negative | setup -7.8 ps at SS, hold -28.2 ps at FF | top_eco_1, `make check-flat-timing` |
 | Write-port window at SS and FF | 350 ps before, 300 ps after | met, at least 31.9 ps of setup and 38.3 ps of hold margin | top_eco_1, `make check-port-window` |
 | Spread of 73 data pins per write port | 60 ps or less | 76.3 to 102.7 ps at SS, 36.5 to 56.6 ps at FF | top_eco_1, `make check-port-window` |
-| Scan shift through every chain | every chain shifts | 32 chains of 48 to 3,331 flops pass on the routed top | top_route_2, `make check-scan-shift` |
+| Scan shift through every chain | every chain shifts | 32 chains of 48 to 3,331 flops pass on the repaired top | top_eco_1, `make check-scan-shift` |
 | SLVT share | 32% of cells or less | 14.5% partition, 12.9% top, 14.2% of the whole | chan_route_2, top_eco_1, `make check-slvt-share` |
 | Top sign-off | SIGNOFF PASS | not passed; misses in electrical, slack, clocks and ir | top_eco_1 |
 
