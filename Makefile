@@ -54,7 +54,7 @@ ci-chan:
 # it. The partition takes no parameter override.
 TOP_EARLY_NETLIST := build/sheepshead_wds/early_netlist.v
 
-ci-top:
+ci-top: top-outline
 	$(MAKE) top-synth-alone
 	perl -0pe 's/wds_chan\s*#\(\s*\.OUTSTANDING\([^)]*\)\s*\)\s*(u_chan\d)/wds_chan $$1/g' \
 	  $(TOP_SYNTH_NETLIST) > $(TOP_EARLY_NETLIST)

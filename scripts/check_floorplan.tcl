@@ -15,6 +15,7 @@ source $::env(FLOW_COMMON)/scan.tcl
 set plan [dict create \
   wds_chan [dict create \
     width_um          40.0 \
+    height_um         129.06 \
     start_utilization 58.0 \
     bottom_layer      M2 \
     top_layer         M6 \
@@ -30,6 +31,7 @@ set plan [dict create \
     channel_um        12.0] \
   sheepshead_wds [dict create \
     width_um          416.0 \
+    height_um         260.0 \
     bottom_layer      M2 \
     top_layer         M7 \
     supply_layers     {M1 M2 M5 M6 M7 M8 M9} \
@@ -74,6 +76,29 @@ proc some {names} {
 }
 
 # ----------------------------------------------------------------------------
+# Configured outline
+# ----------------------------------------------------------------------------
+
+# With CHECK_DIE_AREA (x0 y0 x1 y1 in um, as the flow's DIE_AREA) only the
+# outline is checked, before any database exists.
+if {[info exists ::env(CHECK_DIE_AREA)]} {
+  if {[llength $::env(CHECK_DIE_AREA)] != 4 || ![string is list $::env(CHECK_DIE_AREA)]} {
+    puts "FAIL  outline/area  unreadable DIE_AREA '$::env(CHECK_DIE_AREA)'"
+    puts "check_floorplan: 0 passed, 1 failed"
+    exit 1
+  }
+  lassign $::env(CHECK_DIE_AREA) x0 y0 x1 y1
+  set width  [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  result outline/width [expr {abs($width - [dict get $rules width_um]) <= 0.005}] \
+    [format "DIE_AREA %.2f um wide, plan %.2f um" $width [dict get $rules width_um]]
+  result outline/height [expr {abs($height - [dict get $rules height_um]) <= 0.005}] \
+    [format "DIE_AREA %.2f um tall, plan %.2f um" $height [dict get $rules height_um]]
+  puts "check_floorplan: $passed passed, $failed failed"
+  exit [expr {$failed ? 1 : 0}]
+}
+
+# ----------------------------------------------------------------------------
 # Database
 # ----------------------------------------------------------------------------
 
@@ -101,9 +126,14 @@ proc is_physical {master} {
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
-set width [um [$die dx]]
-result outline/width [expr {abs($width - [dict get $rules width_um]) <= 1.0}] \
-  [format "die %.2f x %.2f um, plan %.1f um wide" $width [um [$die dy]] [dict get $rules width_um]]
+# The outline is fixed at RTL freeze. An area goal alone would pass any
+# die of the same area, so width and height are held each to 5 nm.
+set width  [um [$die dx]]
+set height [um [$die dy]]
+result outline/width [expr {abs($width - [dict get $rules width_um]) <= 0.005}] \
+  [format "die %.2f um wide, plan %.2f um" $width [dict get $rules width_um]]
+result outline/height [expr {abs($height - [dict get $rules height_um]) <= 0.005}] \
+  [format "die %.2f um tall, plan %.2f um" $height [dict get $rules height_um]]
 
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0

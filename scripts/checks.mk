@@ -188,7 +188,7 @@ CASE_REGISTER        ?= u_passthrough*
 
 check-cases: case-four-state case-scan-shift case-slvt-share case-util-channels \
              case-port-window case-clock-tree case-flat-timing case-flat-timing-exceptions \
-             case-shift-false-path
+             case-shift-false-path case-floorplan-outline
 
 # A copy of the RTL with the reset of one grant-spacing counter removed
 case-four-state:

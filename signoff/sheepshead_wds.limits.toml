@@ -7,14 +7,14 @@ kit   = "asap7"
 cells = 36000                               # twice the top's own 18,000-cell estimate
 
 [limits]
-ir_drop_pct = 2.0                           # top's share of 3% per rail; the partition holds 1%
+ir_drop_pct = 2.25                          # top's share of 3% per rail; the partition holds 0.75%
+
+# No macro_mw for the SRAM: sign-off adds it to the SRAM Liberty's own power,
+# which already exceeds the specification's 3 mW per SRAM on the workload.
 
 [routing]
 top_layer        = "M7"
 top_supply_layer = "M9"
-
-[power]
-macro_mw.fakeregfile_128x64 = 3.0
 
 [timing]
 max_delay_ns = 0.941                        # crossings bounded to one core period
@@ -166,3 +166,8 @@ load_ff   = 5
 [[goal]]
 figure = "bench_write_bursts_per_kcycle"    # permutation workload, eight lanes at full rate
 min    = 1980
+
+[[goal]]
+figure = "die_area_um2"                     # outline fixed at RTL freeze: 416 x 260 um, 1.6:1
+min    = 108160
+max    = 108160

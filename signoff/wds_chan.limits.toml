@@ -7,7 +7,7 @@ kit   = "asap7"
 cells = 40000                               # twice the partition's 20,000-cell estimate
 
 [limits]
-ir_drop_pct = 1.0                           # partition's share of 3% per rail; the top holds 2%
+ir_drop_pct = 0.75                          # partition's share of 3% per rail; the top holds 2.25%
 
 [routing]
 top_layer        = "M6"
