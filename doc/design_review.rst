@@ -14,8 +14,11 @@ part in it and were given only the requirements and the plan. They worked
 concrete cases through it, recomputed its budgets, and reported only faults
 that they could show with a failing case. Findings R1 to R12 come from that
 round. R13 to R18 were found on a second reading of the corrected plan.
-Every fault but R1 was fixed in the Sheepshead-WDS Specification or the
-Interface Specification, and no requirement was eased.
+R19 and R20 come from the review of the plan's revisions after the first
+full pass, which changed the drop split, the SRAM load and the outline and
+restated the write-port spread. Every fault but R1 was fixed in the
+Sheepshead-WDS Specification or the Interface Specification, and no
+requirement was eased.
 
 The findings, their fixes and the runs that cover them are listed below.
 
@@ -108,8 +111,8 @@ The findings, their fixes and the runs that cover them are listed below.
        at least 4 um into the crossbar band
      - floorplan check in CI
    * - R12
-     - The top's supply feed had no pitch, so its 2% share of the drop
-       could not be checked.
+     - The top's supply feed had no pitch, so its share of the drop could
+       not be checked.
      - moderate
      - Feed points on M9 at a 50 um pitch for each rail
      - top IR-drop run
@@ -161,6 +164,24 @@ The findings, their fixes and the runs that cover them are listed below.
      - The top run applies each partition's power from the workload at its
        supply pins, which is the sign-off default for a hardened block.
      - top IR-drop run
+   * - R19
+     - A port whose 73 rising edges arrive within 20 ps and whose falling
+       edges each come 55 ps later has a same-direction skew of 20 ps and
+       passes, while its pins switch over 75 ps of the bit time.
+     - serious
+     - The spread stays the latest minus the earliest arrival over all 73
+       pins, both edges pooled, at each corner, and the output stage must
+       have balanced edges.
+     - ``make check-port-window``, which pools both edges, in run
+       top_eco_1 (spread open at SS). Its case is ``case-port-window``.
+   * - R20
+     - A 520 x 208 um die has exactly 108,160 um2 and passes a goal on the
+       die area alone.
+     - moderate
+     - The goal holds the die area at exactly 108,160 um2, and the
+       floorplan check holds the width at 416 um and the height at 260 um.
+     - floorplan check, items ``outline/width`` and ``outline/height``,
+       whose case ``case-floorplan-outline`` runs in ``make check-cases``
 
 The findings of the two protocol models, and the rules decided from them,
 are listed in the Sheepshead-WDS Specification, section 10.3.

@@ -35,8 +35,8 @@ Write port             64 data, 8 check and 1 valid bit, forwarded strobe
 Staging                3 SRAMs of 128x64 per channel, 128 beats of 160 bits
 Outstanding bursts     ``OUTSTANDING`` = 32 per channel, table of 34 entries
 Release latency        WL + 5 core cycles from the command port register
-Cells                  about 178,000 placed (8 x 20,000 + 18,000), 24 SRAMs
-Outline                about 416 x 260 um (1.6:1)
+Cells                  about 170,000 (8 x 17,504 + 29,045), 24 SRAMs, section 2.2
+Outline                416 x 260 um (1.6:1), 108,160 um2, fixed at RTL freeze
 =====================  ===========================================================
 
 2 Levels and units
@@ -81,7 +81,32 @@ bring the top to 20,000 to 24,500 placed cells, against 18,000 in the
 requirements. The SRAM view asks for 50 ps of hold at every corner, and that
 figure comes from its typical-only view, so the top's count is an estimate.
 
-2.2 Staging memory
+2.2 Sizes as counted
+--------------------
+
+The cells of each level were counted in the runs below, without taps and
+fill. The partition is counted with ``OUTSTANDING`` = 32 (a table of 34
+entries).
+
+==============  ===========  ===============  ===========  ============================
+Level           Synthesized  After placement  Routed       Runs
+==============  ===========  ===============  ===========  ============================
+wds_chan        15,409       15,241           17,504       chan_route_2
+sheepshead_wds  23,213       29,045           38,292       top_place_1, top_eco_1
+==============  ===========  ===============  ===========  ============================
+
+The partition is under its estimate with the sizing parameter at its top
+value, so the planned size is corrected, not padded. The top is about 4,500
+cells over its placed estimate, mostly port buffers and the output
+inverters of the scan flops. Counted with the routed partition and the
+placed top, as the estimates are, the block holds 8 x 17,504 + 29,045 =
+169,077 cells, about 170,000 against the 178,000 of the requirements.
+The routed block of run top_eco_1 holds 8 x 17,504 + 38,292 = 178,324
+cells. Its top was repaired from that of run top_route_2, which held 29,618
+cells after placement, so the top's clock tree, hold buffers and post-route
+repair added about 8,700 cells.
+
+2.3 Staging memory
 ------------------
 
 Each channel has three ``fakeregfile_128x64`` two-port SRAMs behind the
@@ -364,7 +389,9 @@ extracted parasitics, since the routed top measured 169.9 ps of core skew
 at SS (run top_route_2).
 
 6. The spine loses its feed buffer, and its root buffer hangs on the
-   feed's input net. The partition pins then come 58 ps earlier at SS.
+   feed's input net. The repair estimated the partition pins 58 ps earlier
+   at SS, before the root's new input wire had parasitics. After routing
+   they came 11 ps earlier.
 7. Every top leaf whose registers land more than 92 ps before the latest
    register of the hierarchy gets one clock buffer stage ahead of its
    loads, round by round, unless its latest register would pass the
@@ -372,6 +399,31 @@ at SS (run top_route_2).
    strobe is balanced against them.
 8. Each group of ring-clock pins in a 40 um tile more than 25 um from its
    driver gets its own buffer, for the 60 ps clock slew limit.
+
+4.6 Clock trees as built
+------------------------
+
+In run top_eco_1 the repair added 29 clock buffer stages on top leaves and
+13 ring-clock buffers. ``make check-clock-tree`` on the sign-off extraction
+of that run gives the arrivals below, in ps from the clock pin to the
+register clock pins.
+
+==========================  ===========================  ===========================
+Clock, registers            SS                           FF
+==========================  ===========================  ===========================
+core_clk, top               414.6 to 499.4               257.9 to 339.7
+core_clk, partitions        459.7 to 539.6               281.7 to 342.9
+core_clk, whole hierarchy   skew 125.0                   skew 85.0
+lane_clk0 to lane_clk7      179.9 to 197.8, skew 18.0    99.1 to 113.8, skew 14.6
+==========================  ===========================  ===========================
+
+The core insertion meets 595 ps at both corners, and the skew misses 100 ps
+at SS. The partitions' registers are the latest, because their branch came
+only 11 ps earlier after routing. That branch needs its root buffer nearer
+the feed net's driver, or a stronger one. The ring clock's 44 clock pins
+over the 60 ps slew limit at TT in run top_route_2 are within it, and 22
+core clock pins are over it (worst 123.3 ps). The strobes as built are
+given in section 9.2.
 
 5 Flow control and rates
 ========================
@@ -512,6 +564,27 @@ clusters and the first pass-through stage. The plan before layout assumed
 a partition of 40 x 119 um, 4,760 um2, which at 58% utilization holds
 2,760 um2 of cells, about 0.14 um2 per cell for 20,000 cells.
 
+The outline of 416 x 260 um is fixed at RTL freeze. A goal of the top's
+sign-off limits holds ``die_area_um2`` at exactly 108,160 um2. An area alone
+would also pass a 520 x 208 um die, so the project's floorplan check holds
+the width at 416 um and the height at 260 um.
+
+The floorplan script places the macros on the routing grid of the top, so
+the built positions differ slightly from the sums above. The routed top of
+run top_eco_1 has them as follows, in um from the south-west corner.
+
+==========================  ============================================
+Item                        As built
+==========================  ============================================
+Partition row               x = 6.336 to 409.216 at a pitch of 51.84,
+                            y = 4.032 to 133.092
+Channels                    11.84 um, 6.336 um west and 6.784 um east
+Crossbar band               y = 133.092 to 203.136, 70.044 um
+SRAM row                    y = 203.136 to 236.736, R0, three above each
+                            partition at a pitch of 17.28 um
+North strip                 y = 236.736 to 260, 23.264 um
+==========================  ============================================
+
 6.2 Placement
 -------------
 
@@ -585,24 +658,39 @@ The routing and supply layers of each level are these.
 Level            Signal layers   Supply grid           Supply pins or feed
 ===============  ==============  ====================  ===========================
 wds_chan         M2 to M6        M1, M2, M5, M6        pins on M6
-sheepshead_wds   M2 to M7        M8, M9, M7 straps     feed points on M9
+sheepshead_wds   M2 to M7        M1, M2, M5 to M9      feed points on M9
 ===============  ==============  ====================  ===========================
 
-The top's M7 straps join the partitions' M6 supply pins. The SRAM supply pins
-are horizontal M4 stripes across each macro, and the top's grid must reach
-them as well as the top's own standard-cell rows.
+The top's M7 straps join the partitions' M6 supply pins. M8 and M9 carry
+only supply, with a strap of each rail every 5 um. The SRAM supply pins
+are horizontal M4 stripes across each macro, and each SRAM has its own M5,
+M6 and M7 straps up to M8, since the SRAMs are the densest load on the die.
 
 The static drops of the two levels add, so the limit of 3% per rail is split
-into 1% inside the partition, measured from its M6 pins, and 2% at the top,
-from the feed points to the partition pins and SRAM pins. On a 0.7 V rail
-these are 7 mV and 14 mV. The top's supply is fed at points on M9 at a 50 um
-pitch for each rail, standing for the base die's power bumps, rather than over
-the whole strap length. On the 416 x 260 um die this gives about 40 points
-per rail.
+into 0.75% inside the partition, measured from its M6 pins, and 2.25% at the
+top, from the feed points to the partition pins and SRAM pins. On a 0.7 V
+rail these are 5.25 mV and 15.75 mV. The partition measured 0.32% on its
+workload (run chan_route_2), which leaves the larger share to the top. The
+sum of the two levels' drops on each rail is checked against 3% by the
+project's own script.
 
-The top run loads the grid with each partition's power from the workload at
-its supply pins, and adds 3 mW for each SRAM, 72 mW for the 24. The SRAM
-figures rest on the macro's typical-only view and are estimates.
+The top's supply is fed at bumps at a 50 um pitch for each rail, rather
+than over the whole strap length. On the 416 x 260 um die this gives 40
+bumps per rail. Each bump stands for a 16 um pad and feeds the three M9
+straps of its rail that lie under it. The bump positions are given in the
+Sheepshead-WDS Integration Notes, section 3.2.
+
+The drop is computed at the workload's power. Each partition is loaded at
+its supply pins with the power of its own run. Each SRAM is loaded with its
+Liberty's own power on the workload, about 5.85 mW (sign-off run of run
+top_eco_1), and no power is added to it. The sign-off tool adds a set macro
+power to the Liberty's, so the former setting of 3 mW per SRAM loaded each
+one with about 8.85 mW. The Liberty's own figure is above the 3 mW per SRAM
+of the requirements, so the check stays at least as strict without an
+adder. That figure is almost all clock-pin energy. If the SRAM clocks are
+ever gated below about half the cycles, the load falls under 3 mW and the
+limits must take an adder again. The SRAM figures rest on the macro's
+typical-only view and are estimates.
 
 8 Scan and clock gating
 =======================
@@ -621,6 +709,9 @@ wrapper ``wds_clock_gate`` around ``ICGx1``, whose test enable is
 
 9 Write-port timing
 ===================
+
+9.1 Window
+----------
 
 The TSV write driver needs data, check and valid stable from 350 ps before
 to 300 ps after each rising strobe edge at the pins. In the SDC this is an
@@ -659,6 +750,41 @@ tuned from the window-and-spread report of the routed top. The strobe cell
 sits in the port's cluster, and its inverter joins the tree net whose
 arrival matches the mean clock arrival of the port's 73 registers
 (section 4.5).
+
+9.2 Spread
+----------
+
+The spread of a port is the latest minus the earliest arrival over all 73
+data pins of the port, with rising and falling edges pooled, at each
+corner. Each pin's own difference between its rising and its falling
+arrival therefore counts in it, and the output stage must have balanced
+edges. Data pins switch either way in any bit time, so the driver sees all
+transitions together, as DDR's DQS-to-DQ skew is specified. A limit on
+same-direction skew alone would pass a port whose rising edges arrive
+within 20 ps and whose falling edges each come 55 ps later, while its pins
+switch over 75 ps of the bit time. The arrivals are taken with each
+corner's own delays and no derate, because the budget of section 9.1 keeps
+OCV apart from the spread.
+
+As built, each strobe passes its inverter, an ``HB4xp67`` and an
+``HB1xp67`` delay cell (99 ps at SS and 48 ps at FF together) and a
+``BUFx4`` driver. ``make check-port-window`` on the sign-off extraction of
+run top_eco_1 gives the figures below over all 16 ports, the strobe edge
+counted from the core edge that launches the data.
+
+==============================  ======================  ======================
+Item                            SS                      FF
+==============================  ======================  ======================
+Strobe edge                     1,035.0 to 1,077.8 ps   806.4 to 836.2 ps
+Setup margin, worst pin         31.9 ps                 48.1 ps
+Hold margin, worst pin          38.3 ps                 92.3 ps
+Spread                          76.3 to 102.7 ps        36.5 to 56.6 ps
+==============================  ======================  ======================
+
+The window holds at both corners. The spread misses 60 ps at SS on every
+port, and 53 to 57 ps of it is each pin's own rising-to-falling
+difference, so the bound leaves about 5 ps between pins. It is open until
+the output stage has matched edges.
 
 10 Protocol models
 ==================
