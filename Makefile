@@ -24,6 +24,9 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
+include scripts/port.mk
+include scripts/ir.mk
+include scripts/flat.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -102,9 +102,68 @@ top-eco:
 	$(MAKE) top-eco-repair
 	$(MAKE) top-eco-route
 
+# Further repair rounds, each on the final wires of the round before
+# (flow/sheepshead_wds/eco_final.tcl). The route session keeps every wire
+# that the repair did not touch. Where the router stops on a pin without
+# an access point (DRT-1231), the nets of that pin's cell and of the cells
+# beside it lose their wires too, and routing starts again, up to three
+# times. $(1) variant, $(2) the variant it starts from, $(3) the round's
+# fragments, $(4) 1 to add the north supply straps after routing.
+define eco_round
+$(1)_RESULTS := $$(TOP_WORK)/results/asap7/$$(TOP_NAME)/$(1)
+$(1)_LOGS    := $$(TOP_WORK)/logs/asap7/$$(TOP_NAME)/$(1)
+$(1)_ORFS     = $$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_FRAGMENTS="$(3)" ECO_GRID=$(4)
+
+top-$(1)-repair:
+	rm -rf $$($(1)_RESULTS)
+	mkdir -p $$($(1)_RESULTS)
+	cp $$(TOP_WORK)/results/asap7/$$(TOP_NAME)/$(2)/6_final.odb $$($(1)_RESULTS)/6_0_eco.odb
+	cp $$(TOP_WORK)/results/asap7/$$(TOP_NAME)/$(2)/6_final.sdc $$($(1)_RESULTS)/6_0_eco.sdc
+	$$($(1)_ORFS) RUN_LOG_NAME_STEM=6_0_eco_shift ECO_PHASE=shift RUN_SCRIPT=$$(TOP_ECO_SCRIPT) run
+	test -s $$($(1)_RESULTS)/6_0_eco.spef
+	$$($(1)_ORFS) RUN_LOG_NAME_STEM=6_0_eco_repair ECO_PHASE=repair RUN_SCRIPT=$$(TOP_ROUND_SCRIPT) run
+	test -s $$($(1)_RESULTS)/6_0_eco_grt.odb
+
+top-$(1)-route:
+	rm -f $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_RESULTS)/eco_clear.txt
+	@for attempt in 1 2 3 4; do \
+	  $$($(1)_ORFS) NUM_CORES=$$(TOP_ECO_ROUTE_THREADS) RUN_LOG_NAME_STEM=6_0_eco_route ECO_PHASE=route \
+	    RUN_SCRIPT=$$(TOP_ROUND_SCRIPT) run; \
+	  test -s $$($(1)_RESULTS)/6_1_fill.odb && break; \
+	  pins=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$($(1)_LOGS)/6_0_eco_route.log); \
+	  test -n "$$$$pins" || exit 1; \
+	  echo "route attempt $$$$attempt stopped at $$$$pins"; \
+	  $$($(1)_ORFS) RUN_LOG_NAME_STEM=6_0_eco_clear ECO_PHASE=clear ECO_PINS="$$$$pins" \
+	    RUN_SCRIPT=$$(TOP_ROUND_SCRIPT) run || exit 1; \
+	done; \
+	test -s $$($(1)_RESULTS)/6_1_fill.odb
+	cp $$($(1)_RESULTS)/6_0_eco.sdc $$($(1)_RESULTS)/6_1_fill.sdc
+	cp $$($(1)_RESULTS)/6_0_eco.sdc $$($(1)_RESULTS)/6_final.sdc
+	$$($(1)_ORFS) do-6_report do-gds
+
+top-$(1):
+	$$(MAKE) top-$(1)-repair
+	$$(MAKE) top-$(1)-route
+
+.PHONY: top-$(1) top-$(1)-repair top-$(1)-route
+endef
+
+TOP_ROUND_SCRIPT  := flow/sheepshead_wds/eco_final.tcl
+
+# Round 2 repairs hold, slew and the clock on round 1's wires. Round 3
+# adds the write ports' output stage, the crossbar grant paths that flat
+# timing misses, and the north supply straps.
+$(eval $(call eco_round,eco2,eco,,0))
+$(eval $(call eco_round,eco3,eco2,port_stage.tcl eco_boundary.tcl,1))
+
+TOP_FINAL_VARIANT := eco3
+TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
+
 top-final:
 	$(MAKE) top-routed
 	$(MAKE) top-eco
+	$(MAKE) top-eco2
+	$(MAKE) top-eco3
 
 # ----------------------------------------------------------------------------
 # Reports and checks
@@ -121,3 +180,37 @@ top-signoff:
 
 top-clean:
 	rm -rf $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/results
+
+# ----------------------------------------------------------------------------
+# Floorplan checks
+# ----------------------------------------------------------------------------
+
+# The configured outline needs no database, so CI holds it too.
+TOP_DIE_AREA      ?= $(shell sed -n 's/^export DIE_AREA *= *//p' $(TOP_CONFIG))
+
+top-outline:
+	@mkdir -p $(TOP_WORK)
+	DESIGN_NAME=$(TOP_NAME) FLOW_COMMON=flow/common CHECK_DIE_AREA="$(TOP_DIE_AREA)" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(TOP_WORK)/check_outline.log
+	@grep -q '^check_floorplan: [0-9]* passed, 0 failed' $(TOP_WORK)/check_outline.log
+
+top-check:
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) RUN_LOG_NAME_STEM=check_floorplan \
+	  RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_DB=$(TOP_FINAL_RESULTS)/6_final.odb run
+	@grep -q '^check_floorplan: [0-9]* passed, 0 failed' \
+	  $(TOP_WORK)/logs/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)/check_floorplan.log
+
+.PHONY: top-outline top-check
+
+# A die of the same area in another shape must fail.
+case-floorplan-outline:
+	@mkdir -p $(TOP_WORK)
+	@if $(MAKE) --no-print-directory top-outline TOP_DIE_AREA="0 0 520 208" > $(TOP_WORK)/case_outline.log 2>&1; then \
+	  echo "case floorplan_outline: the check passed on a bad input"; exit 1; \
+	elif ! grep -q '^FAIL  outline/height' $(TOP_WORK)/case_outline.log; then \
+	  echo "case floorplan_outline: the check did not run"; exit 1; \
+	else \
+	  echo "case floorplan_outline: the check failed, as it must"; \
+	fi
+
+.PHONY: case-floorplan-outline

@@ -17,8 +17,8 @@ CHAN_LOGS            ?= $(CHAN_WORK)/logs/asap7/$(CHAN_NAME)/base
 TOP_LOGS             ?= $(TOP_WORK)/logs/asap7/$(TOP_NAME)/base
 CHAN_FINAL_ODB       ?= $(CHAN_RESULTS)/6_final.odb
 CHAN_FINAL_V         ?= $(CHAN_RESULTS)/6_final.v
-TOP_FINAL_ODB        ?= $(TOP_ECO_RESULTS)/6_final.odb
-TOP_FINAL_V          ?= $(TOP_ECO_RESULTS)/6_final.v
+TOP_FINAL_ODB        ?= $(TOP_FINAL_RESULTS)/6_final.odb
+TOP_FINAL_V          ?= $(TOP_FINAL_RESULTS)/6_final.v
 
 # Timing reads the netlists and parasitics that sign-off extracted from
 # each level's final layout. MODE and CORNER are filled in per session.
@@ -90,7 +90,8 @@ endef
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS           := check-four-state check-scan-shift check-slvt-share check-util-channels \
-                        check-port-window check-clock-tree check-flat-timing check-shift-false-path
+                        check-port-window check-clock-tree check-flat-timing check-shift-false-path \
+                        check-ir-sum check-lane-clock top-check
 
 own-checks:
 	@failed=""; \
@@ -188,7 +189,7 @@ CASE_REGISTER        ?= u_passthrough*
 
 check-cases: case-four-state case-scan-shift case-slvt-share case-util-channels \
              case-port-window case-clock-tree case-flat-timing case-flat-timing-exceptions \
-             case-shift-false-path case-floorplan-outline
+             case-shift-false-path case-floorplan-outline case-ir-sum case-port-report case-lane-clock
 
 # A copy of the RTL with the reset of one grant-spacing counter removed
 case-four-state:

@@ -34,6 +34,8 @@ if {![string match INV* $master]} {
 }
 $port disconnect
 foreach {cell output} $passed {
+  $cell setDoNotTouch 0
+  $output setDoNotTouch 0
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $output
 }
