@@ -104,9 +104,10 @@ top-eco:
 
 # Further repair rounds, each on the final wires of the round before
 # (flow/sheepshead_wds/eco_final.tcl). The route session keeps every wire
-# that the repair did not touch. Where the router stops on a pin without
-# an access point (DRT-1231), the nets of that pin's cell and of the cells
-# beside it lose their wires too, and routing starts again, up to three
+# that the repair did not touch. The nets around each pin at which an
+# earlier round's route stopped (DRT-1231, a pin without an access point)
+# lose their wires first. Where the router stops on another such pin, the
+# nets around it are cleared too and routing starts again, up to three
 # times. $(1) variant, $(2) the variant it starts from, $(3) the round's
 # fragments, $(4) 1 to add the north supply straps after routing.
 define eco_round
@@ -126,14 +127,17 @@ top-$(1)-repair:
 
 top-$(1)-route:
 	rm -f $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_RESULTS)/eco_clear.txt
+	cp $$(TOP_ECO_PINS) $$($(1)_RESULTS)/eco_pins.txt
+	$$($(1)_ORFS) RUN_LOG_NAME_STEM=6_0_eco_clear ECO_PHASE=clear RUN_SCRIPT=$$(TOP_ROUND_SCRIPT) run
 	@for attempt in 1 2 3 4; do \
 	  $$($(1)_ORFS) NUM_CORES=$$(TOP_ECO_ROUTE_THREADS) RUN_LOG_NAME_STEM=6_0_eco_route ECO_PHASE=route \
 	    RUN_SCRIPT=$$(TOP_ROUND_SCRIPT) run; \
 	  test -s $$($(1)_RESULTS)/6_1_fill.odb && break; \
-	  pins=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$($(1)_LOGS)/6_0_eco_route.log); \
-	  test -n "$$$$pins" || exit 1; \
-	  echo "route attempt $$$$attempt stopped at $$$$pins"; \
-	  $$($(1)_ORFS) RUN_LOG_NAME_STEM=6_0_eco_clear ECO_PHASE=clear ECO_PINS="$$$$pins" \
+	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	    $$($(1)_LOGS)/6_0_eco_route.log > $$($(1)_RESULTS)/eco_pins.txt; \
+	  test -s $$($(1)_RESULTS)/eco_pins.txt || exit 1; \
+	  echo "route attempt $$$$attempt stopped at $$$$(cat $$($(1)_RESULTS)/eco_pins.txt)"; \
+	  $$($(1)_ORFS) RUN_LOG_NAME_STEM=6_0_eco_clear ECO_PHASE=clear \
 	    RUN_SCRIPT=$$(TOP_ROUND_SCRIPT) run || exit 1; \
 	done; \
 	test -s $$($(1)_RESULTS)/6_1_fill.odb
@@ -150,11 +154,16 @@ endef
 
 TOP_ROUND_SCRIPT  := flow/sheepshead_wds/eco_final.tcl
 
+# Pins at which an incremental route of this die has stopped (DRT-1231),
+# whose neighbourhood each round clears before it routes
+TOP_ECO_PINS      := flow/sheepshead_wds/eco_pins.txt
+
 # Round 2 repairs hold, slew and the clock on round 1's wires. Round 3
 # adds the write ports' output stage, the crossbar grant paths that flat
-# timing misses, and the north supply straps.
+# timing misses, the drivers that the slew repair leaves, and the north
+# supply straps.
 $(eval $(call eco_round,eco2,eco,,0))
-$(eval $(call eco_round,eco3,eco2,port_stage.tcl eco_boundary.tcl,1))
+$(eval $(call eco_round,eco3,eco2,port_stage.tcl eco_boundary.tcl eco_slew.tcl,1))
 
 TOP_FINAL_VARIANT := eco3
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)

@@ -102,15 +102,19 @@ if {$phase eq "route"} {
 # Nets at pins without access
 # ----------------------------------------------------------------------------
 
-# ECO_PINS names the pins at which the router stopped. The nets of each
-# pin's cell and of every cell within 2 um of it are listed for clearing.
+# eco_pins.txt names the pins at which the router stopped, as the router
+# prints them. The nets of each pin's cell and of every cell within 2 um of
+# it are listed for clearing.
 if {$phase eq "clear"} {
   read_db $results/6_0_eco_grt.odb
   set ::block  [ord::get_db_block]
   set ::micron [$::block getDbUnitsPerMicron]
   set reach    [expr {2 * $::micron}]
   set names {}
-  foreach pin $::env(ECO_PINS) {
+  set file [open $results/eco_pins.txt]
+  set pins [split [string trim [read $file]] "\n"]
+  close $file
+  foreach pin $pins {
     set inst [$::block findInst [file dirname $pin]]
     if {$inst eq "NULL"} {
       utl::error FLW 91 "ECO: no cell found for pin $pin"
@@ -524,69 +528,20 @@ dict for {key count} $needed {
 utl::info FLW 63 "ECO: [dict size $needed] shift-mode hold ends took $added delay cells"
 
 # ----------------------------------------------------------------------------
-# Fragments of this round
-# ----------------------------------------------------------------------------
-
-# ECO_FRAGMENTS names further edits of one round, sourced in order from
-# this folder.
-if {[info exists ::env(ECO_FRAGMENTS)]} {
-  foreach fragment $::env(ECO_FRAGMENTS) {
-    source [file join [file dirname [info script]] $fragment]
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Functional repair
 # ----------------------------------------------------------------------------
 
 report_state "after the clock moves"
 repair_design -slew_margin 15 -cap_margin 10 -verbose
 
-# The resizer buffers a net by its own wire estimate, and in run top_eco_1
-# it left 55 pins over the slew limit on extracted wires, most of them on
-# select nets that one BUFx6f drove across a stage. A driver still over the
-# bound is upsized once, and a gate is given a strong buffer.
-set slew_bound 305.0
-set slow_drivers {}
-with_output_to_variable slew_report {
-  report_check_types -max_slew -violators -format end
-}
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name slew]
-      || $slew < $slew_bound} {
-    continue
-  }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {[llength $pin] != 1} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] == 1} {
-    dict set slow_drivers [get_full_name $driver] $driver
+# ECO_FRAGMENTS names further edits of one round, sourced in order from
+# this folder between the slew repair and the timing repair.
+if {[info exists ::env(ECO_FRAGMENTS)]} {
+  foreach fragment $::env(ECO_FRAGMENTS) {
+    source [file join [file dirname [info script]] $fragment]
   }
 }
-set upsized 0
-set buffered 0
-set left 0
-dict for {name driver} $slow_drivers {
-  set cell [get_cells -of_objects $driver]
-  set master [get_property $cell ref_name]
-  if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || [regexp {^BUFx(12f|16f|24)_} $master]} {
-    incr left
-  } elseif {[regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
-    replace_cell $cell BUFx12f_ASAP7_75t_$flavour
-    incr upsized
-  } else {
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects $driver] \
-      -location [location_of $driver] -buffer_name eco_slew -net_name eco_slew_net
-    incr buffered
-  }
-}
-utl::info FLW 93 "ECO: $upsized slow drivers upsized, $buffered given a buffer, $left left as they are"
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
