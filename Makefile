@@ -27,6 +27,7 @@ include scripts/checks.mk
 include scripts/port.mk
 include scripts/ir.mk
 include scripts/flat.mk
+include scripts/integration.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

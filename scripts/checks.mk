@@ -91,7 +91,7 @@ endef
 
 OWN_CHECKS           := check-four-state check-scan-shift check-slvt-share check-util-channels \
                         check-port-window check-clock-tree check-flat-timing check-shift-false-path \
-                        check-ir-sum check-lane-clock top-check
+                        check-ir-sum check-lane-clock integration-timing top-check
 
 own-checks:
 	@failed=""; \
@@ -189,7 +189,8 @@ CASE_REGISTER        ?= u_passthrough*
 
 check-cases: case-four-state case-scan-shift case-slvt-share case-util-channels \
              case-port-window case-clock-tree case-flat-timing case-flat-timing-exceptions \
-             case-shift-false-path case-floorplan-outline case-ir-sum case-port-report case-lane-clock
+             case-shift-false-path case-floorplan-outline case-ir-sum case-port-report case-lane-clock \
+             case-integration-timing
 
 # A copy of the RTL with the reset of one grant-spacing counter removed
 case-four-state:
