@@ -28,6 +28,7 @@ include scripts/port.mk
 include scripts/ir.mk
 include scripts/flat.mk
 include scripts/integration.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -85,22 +86,3 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# GDS, abstract, timing views, netlist, parasitics and constraints of both
-# levels, from the final databases and the sign-off runs' extraction
-HANDOFF := build/handoff
-
-handoff:
-	mkdir -p $(HANDOFF)/$(CHAN_NAME) $(HANDOFF)/$(TOP_NAME)
-	cp $(CHAN_RESULTS)/6_final.gds $(CHAN_RESULTS)/6_final.v $(HANDOFF)/$(CHAN_NAME)/
-	cp $(CHAN_VIEW_DIR)/wds_chan.lef $(CHAN_VIEW_DIR)/wds_chan_*.lib $(HANDOFF)/$(CHAN_NAME)/
-	cp build/signoff/$(CHAN_NAME)/parasitics/*.spef $(HANDOFF)/$(CHAN_NAME)/
-	cp constraints/$(CHAN_NAME)_*.sdc $(HANDOFF)/$(CHAN_NAME)/
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/$(TOP_NAME)/
-	cp build/signoff/$(TOP_NAME)/parasitics/*.spef $(HANDOFF)/$(TOP_NAME)/
-	cp constraints/$(TOP_NAME)_*.sdc $(HANDOFF)/$(TOP_NAME)/
-
-.PHONY: handoff

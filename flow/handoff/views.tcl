@@ -1,0 +1,195 @@
+# ============================================================================
+# views.tcl  Abstract and one-corner timing views of the top
+# ============================================================================
+
+# One session per view. VIEW_KIND is lef, or the corner of a Liberty view
+# (slow, typ or fast). As for the partition, several corners in one session
+# would give every view the slow corner's clock-to-output.
+
+set source_db $::env(VIEW_SOURCE)
+set view_dir  $::env(VIEW_DIR)
+set kind      $::env(VIEW_KIND)
+set work      $::env(VIEW_WORK)
+set top       sheepshead_wds
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set ::env(PLATFORM_DIR) $platform
+
+read_db $source_db
+
+# The database already holds the partition's abstract, and a second read
+# of it would make a second master of one name. The abstract is compared
+# with the partition's LEF instead, by outline and signal pins.
+set chan_master [[ord::get_db] findMaster wds_chan]
+if {$chan_master eq "NULL"} {
+  puts "views FAIL: $source_db holds no wds_chan master"
+  exit 1
+}
+set file [open $::env(VIEW_CHAN_LEF)]
+set lef [read $file]
+close $file
+regexp {MACRO wds_chan.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $lef -> lef_width lef_height
+set lef_pins [llength [regexp -all -inline {\n\s*PIN } $lef]]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set db_pins [llength [$chan_master getMTerms]]
+if {abs([$chan_master getWidth] - $lef_width * $units) > 1 || abs([$chan_master getHeight] - $lef_height * $units) > 1
+    || $db_pins != $lef_pins} {
+  puts "views FAIL: the database's wds_chan differs from $::env(VIEW_CHAN_LEF)"
+  exit 1
+}
+
+if {$kind eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Libraries of this corner only
+# ----------------------------------------------------------------------------
+
+source $platform/liberty_suppressions.tcl
+
+# The older release of the kit's FF files is read, as in the timing checks.
+# The clock gate's falling arc loses its condition in a run-time copy, as
+# there, so that a gate held open passes its rising edge.
+set process [dict get {slow SS typ TT fast FF} $kind]
+file mkdir $work/liberty_$kind
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_2*.lib*]] 0]
+    if {$group eq "SEQ"} {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+      set lib $work/liberty_$kind/[file tail $lib]
+      set file [open $lib w]
+      puts -nonewline $file $text
+      close $file
+    }
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $::env(VIEW_CHAN_LIB)
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+
+# write_timing_model counts the input driving cell into every arc from an
+# input, so the SDC is read without set_driving_cell.
+set sdc_in  [open $::env(VIEW_SDC)]
+set sdc_out [open $work/${top}_$kind.sdc w]
+foreach line [split [read $sdc_in] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+
+# The extraction divides its names by '|', so a slash in a flat name is
+# read as part of the name.
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+set ::clock_tree_built 1
+read_sdc $work/${top}_$kind.sdc
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(VIEW_SPEF)] 1]
+read_spef $::env(VIEW_SPEF)
+sta::set_path_divider /
+
+# Each strobe is a clock defined on an output, which write_timing_model
+# would relate to itself. The strobes are deleted, so that the view gives
+# each strobe pin its arc from core_clk.
+delete_generated_clock [get_clocks wp_strobe*]
+
+write_timing_model -library_name ${top}_$kind -cell_name $top $view_dir/${top}_$kind.lib
+
+# ----------------------------------------------------------------------------
+# Derates of the input checks
+# ----------------------------------------------------------------------------
+
+# The model leaves out the SDC's derates, and a parent derates only delays,
+# never a setup or hold value. As in the partition's views, each input's
+# checks are widened by the slack that the derates take from its paths
+# inside the top, measured against a port delay without a reference pin,
+# whose latency would be derated as well. The clock of each input is the
+# one that the model relates its checks to.
+set file [open $view_dir/${top}_$kind.lib]
+set text [read $file]
+close $file
+set lines [split $text "\n"]
+
+set input_clocks {}
+set pin ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related] && ![dict exists $input_clocks $pin]} {
+    dict set input_clocks $pin [string map {[ "" ] ""} $related]
+  }
+}
+
+set checked {}
+dict for {pin clock} $input_clocks {
+  set port [get_ports $pin]
+  if {[get_property $port direction] eq "input" && [get_clocks -quiet $clock] ne ""} {
+    set_input_delay 0 -clock [get_clocks $clock] $port
+    lappend checked $port
+  }
+}
+
+proc input_slacks {ports} {
+  set found {}
+  foreach port $ports {
+    dict set found [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  return $found
+}
+set derated [input_slacks $checked]
+unset_timing_derate
+set nominal [input_slacks $checked]
+
+set widen {}
+dict for {name slacks} $derated {
+  lassign $slacks setup hold
+  lassign [dict get $nominal $name] setup_nominal hold_nominal
+  foreach {check with without} [list setup_rising $setup $setup_nominal hold_rising $hold $hold_nominal] {
+    if {[string is double -strict $with] && [string is double -strict $without] && abs($with) < 1e6} {
+      dict set widen $name $check [expr {max(0.0, $without - $with)}]
+    }
+  }
+}
+
+set out   {}
+set pin   ""
+set check ""
+set table ""
+set count 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> check]} {
+  } elseif {[regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table]} {
+  } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]
+            && [string match *_constraint $table] && [dict exists $widen $pin $check]} {
+    set amount [dict get $widen $pin $check]
+    set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $amount}]}] ,]
+    set line "$head$numbers$tail"
+    incr count
+  }
+  lappend out $line
+}
+set largest {setup_rising 0.0 hold_rising 0.0}
+dict for {name amounts} $widen {
+  dict for {check amount} $amounts {
+    dict set largest $check [expr {max([dict get $largest $check], $amount)}]
+  }
+}
+puts [format "views: %d constraint tables of %d inputs widened, by up to %.1f ps for setup and %.1f ps for hold" \
+        $count [dict size $widen] [dict get $largest setup_rising] [dict get $largest hold_rising]]
+set text [join $out "\n"]
+
+# Supply ports leave the view, as in the partition's
+regsub -all {\n[ \t]*pin\("(VDD|VSS)"\) \{[^\{\}]*\}} $text {} text
+set file [open $view_dir/${top}_$kind.lib w]
+puts -nonewline $file $text
+close $file
