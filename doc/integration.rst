@@ -451,20 +451,26 @@ earliest arrival over all 73 pins with rising and falling edges pooled, at
 each corner. Each pin is sized for a load of 10 fF. The strobe runs
 whenever ``core_clk`` runs, and ``wp_valid`` marks the half beats.
 
-The routed top of run top_eco_1 gives the figures below (``make
-check-port-window``, all 16 ports).
+The spread is taken within one delay analysis at a time, over the late
+arrivals against the late strobe edge and over the early arrivals against
+the early strobe edge, and the larger counts (Sheepshead-WDS
+Specification, section 9.2). The routed top of run top_eco_1 gives the
+figures below (``make check-port-window``, all 16 ports).
 
 =============================  ==================  ==================
 Item                           SS                  FF
 =============================  ==================  ==================
 Setup margin, worst pin        31.9 ps (port 9)    48.1 ps (port 9)
 Hold margin, worst pin         38.3 ps (port 10)   92.3 ps (port 2)
-Spread of 73 pins              76.3 to 102.7 ps    36.5 to 56.6 ps
+Spread of 73 pins              27.6 to 54.5 ps     11.3 to 27.0 ps
+Rise to fall, worst pin        7.2 to 8.4 ps       0.3 to 0.7 ps
 =============================  ==================  ==================
 
-The window holds at both corners, and the spread misses 60 ps at SS on
-every port, since each pin's own rising and falling edges differ by 53 to
-57 ps there (section 15).
+The window and the spread hold at both corners. ``make port-report``
+writes the window-and-spread report of all 16 ports at SS and FF, with
+the strobe edge, the earliest and latest arrival of each edge, the
+spread, each port's worst rise-to-fall difference and the setup and hold
+margins against the 350 ps and 300 ps window.
 
 11 Pass-through bus
 ===================
@@ -515,45 +521,120 @@ run top_eco_1 (``scan_shift PASS: 32 chains``).
 13.1 Hand-off views
 -------------------
 
-``make handoff`` copies the views below into ``build/handoff`` from the
-final databases and the sign-off runs' extraction.
+``make handoff`` writes the views below into ``build/handoff`` from the
+final databases of both levels and the sign-off runs' extraction, and
+copies the neighbours' black-box views beside them (section 13.2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 22 50
+   :widths: 22 22 56
 
    * - View
      - Levels
-     - Variants
+     - Contents
    * - GDS
      - top, partition
      - one each
    * - Netlist
      - top, partition
-     - final Verilog netlist
+     - final Verilog netlist, the one that sign-off extracted
    * - SPEF
      - top, partition
-     - one file per corner (SS, TT and FF), from sign-off's extraction
+     - one file per corner (SS, TT and FF), from sign-off's extraction.
+       The kit has one set of RC rules, so the three files are equal.
    * - SDC
      - top, partition
-     - one file per mode (``func`` and ``shift``)
+     - one file per mode (``func`` and ``shift``), written out resolved by
+       the timer. Each port budget keeps its reference register, the one
+       nearest the mean clock arrival at all three corners, and the file
+       sources nothing.
    * - LEF abstract
-     - partition
-     - one
+     - top, partition
+     - one each
    * - Liberty
-     - partition
-     - one file per corner, each written in a session of its own
+     - top, partition
+     - one file per corner (SS, TT and FF), each written in a session of
+       its own, since with several corners loaded the fast view took the
+       slow corner's clock-to-output
 
-The routed OpenROAD databases stay in the build folders of each level. The
-window-and-spread report of all 16 write ports at SS and FF is written by
-``make check-port-window``.
+The top's timing views read the partition's view of the same corner. Their
+strobe clocks are deleted before the model is written, since the timer
+would otherwise relate each ``wp_strobe`` pin to itself. The remaining
+strobe arcs from ``core_clk`` hold only when the chip defines each
+``wp_strobe`` as the inverted generated clock of the block's SDC. The
+input checks are widened by the slack that the 5% derates take from their
+paths, as in the partition's views (section 13.3).
+
+``make check-handoff`` reads each hand-off SDC into a fresh timing session
+with its netlist and SPEF at SS and FF, the top with the partition's
+netlist and SPEF on every instance. A name that the SDC or the SPEF cannot
+find, or an endpoint without a constraint, fails it. On run top_eco_1 all
+eight sessions passed, with no unmatched name and none of 94,728 top
+endpoints unconstrained. The 16 ``wp_strobe`` outputs are the sources of
+their own generated clocks and are not counted as endpoints. It then
+compares the top's views with flat timing on every boundary arc (section
+13.3).
+
+The window-and-spread report of all 16 write ports at SS and FF is written
+by ``make port-report`` (section 10).
 
 13.2 Black-box views
 --------------------
 
-The TSV write driver and the host PHY are handed over as black-box views
-(LEF, Liberty and Verilog model) with the pin timing of sections 10 and 5.
-As of run top_eco_1 they are not built by ``make handoff``.
+The TSV write driver and the host PHY are handed over as black-box views,
+one Verilog module and one Liberty file per corner each, written by ``make
+blackbox-views`` into ``views/``. They carry the pin timing of sections 5
+and 10 and nothing else. No LEF is built for them.
+
+=========================  ==================================================
+File                       Contents
+=========================  ==================================================
+tsv_write_driver.v         Module ``tsv_write_driver``, one write port
+tsv_write_driver_ss.lib    Its timing at SS (0.63 V, 100 C)
+tsv_write_driver_ff.lib    Its timing at FF (0.77 V, 0 C)
+host_phy_lane.v            Module ``host_phy_lane``, one host lane
+host_phy_lane_ss.lib       Its timing at SS
+host_phy_lane_ff.lib       Its timing at FF
+=========================  ==================================================
+
+The pins and their timing are the same at both corners and are given below.
+
+================  ============================  ===  ===========================================
+Cell              Pin                           Dir  Timing
+================  ============================  ===  ===========================================
+tsv_write_driver  ``wp_strobe``                 in   clock, 10 fF
+tsv_write_driver  ``wp_data[63:0]``,            in   setup 350 ps and hold 300 ps to the rising
+                  ``wp_check[7:0]``,                 edge of ``wp_strobe``, 10 fF
+                  ``wp_valid``
+host_phy_lane     ``lane_clk``                  out  forwarded lane clock, launches every lane
+                                                     output
+host_phy_lane     ``lane_valid``,               out  120 ps at the earliest and 420 ps at the
+                  ``lane_header[31:0]``,             latest after the rising edge of
+                  ``lane_data[127:0]``               ``lane_clk``, 25 ps edges at SS, 13 ps at FF
+host_phy_lane     ``lane_rst_n``                out  asynchronous, no arc
+host_phy_lane     ``core_clk``                  in   clock, 0.5 fF
+host_phy_lane     ``lane_credit``               in   setup 425 ps and hold 0 to the rising edge
+                                                     of ``core_clk``, 5 fF
+================  ============================  ===  ===========================================
+
+The driver's window is taken against the strobe edge as it arrives at the
+driver's pin, exactly as the block's SDC times the write ports. There each
+strobe is a generated clock on its pin, inverted from ``core_clk`` and
+propagated, so its rising edge comes half a period after the launching core
+edge plus the delay of the port's inverter, delay cells and driver. No ideal
+centre is assumed, and the view adds no margin of its own. The two output
+arcs of the PHY are told apart by the Liberty mode ``output_window``
+(``earliest`` and ``latest``). A timer with no mode set uses both, so that
+hold is checked from 120 ps and setup from 420 ps. The figures hold at the
+neighbours' pins and are not to be derated. OpenSTA reports a timing group
+from an output port for the PHY's lane outputs, because their related pin
+is the output ``lane_clk``, and uses the arcs as given.
+
+In the chip's constraints, each lane clock is created on the ``lane_clk``
+pin of its PHY and each strobe as the generated clock of the block's SDC on
+the ``wp_strobe`` pin of its driver. The PHY's ``core_clk`` pin must be
+clocked at the mean insertion of ``core_clk`` at the block's registers
+(section 4).
 
 13.3 Timing views and flat timing
 ---------------------------------
@@ -562,9 +643,139 @@ The top is timed in sign-off with each partition read through its Liberty
 view, so that timing leaves out the paths inside the partitions. ``make
 check-flat-timing`` times the two levels flat, from both final netlists and
 each level's extracted parasitics, with the partition's exceptions mapped
-onto every instance. In run top_eco_1 it gave setup -7.8 ps at SS and hold
--28.2 ps at FF (section 15). The top's own LEF and Liberty views are not
-built as of that run.
+onto every instance.
+
+The view holds one clock-to-output arc for each output, indexed by load
+alone, and one setup and one hold value for each input. Its arcs therefore
+follow neither the slew at a pin nor the derates, which the top applies to
+delays but never to a setup or hold value. Each view is written for the
+slews that the top brings to the partition's pins, listed below from run
+top_eco_1, and each input's checks are widened by the slack that the 5%
+derates take from its paths inside the partition (up to 28.7 ps for setup
+and 21.6 ps for hold in the slow view). The top must keep every data input
+of a partition within the kit's 320 ps transition limit, which the view
+states.
+
+=========  ================  ================  ================
+Corner     ``core_clk``      ``lane_clk``      ``ring_clk``
+=========  ================  ================  ================
+SS         90 to 130 ps      25 to 30 ps       10 to 45 ps
+FF         65 to 110 ps      15 to 18 ps       5 to 35 ps
+=========  ================  ================  ================
+
+Written with an ideal clock edge, the slow view gave ``u_chan7``'s crossbar
+request 26 ps too early against the 115 ps edge that the top delivers at
+that instance's ``core_clk`` pin, and sign-off met a path that missed by
+7.8 ps in flat timing.
+
+The table gives the worst difference between the two analyses on the
+boundary paths of run top_eco_1 in functional mode, as the slack through
+each partition pin read on the views minus the flat slack. A positive
+figure means that the views are optimistic. Inputs are those within the
+transition limit.
+
+=====================  ======  ==================  ==================
+Pins                   Check   SS                  FF
+=====================  ======  ==================  ==================
+Inputs from the top    setup   -103.9 to -0.3 ps   -70.2 to +0.4 ps
+Inputs from the top    hold    -113.9 to -4.1 ps   -74.9 to -2.2 ps
+Lane inputs            setup   -6.2 to -2.3 ps     -3.7 to -1.7 ps
+Lane inputs            hold    -10.2 to -5.2 ps    -4.9 to -3.2 ps
+Outputs to the top     setup   -43.8 to +22.5 ps   -32.2 to +37.3 ps
+Outputs to the top     hold    -5.2 to +58.9 ps    -19.6 to +39.3 ps
+=====================  ======  ==================  ==================
+
+The views are conservative on every input and on the setup of every
+output except ``xbs_dest``, whose long nets in the top (100 to 200 ps of
+slew at SS) read up to 22.5 ps optimistic at SS and 37.3 ps at FF. All
+other outputs agree within 0.9 ps at SS and 5.2 ps at FF. Hold on the
+outputs reads optimistic by up to 58.9 ps, because the single
+clock-to-output arc is written for the longest path inside and the slowest
+clock edge. Hold on the partition outputs and setup on ``xbs_dest`` are
+therefore closed against flat timing, whose margins there were at least
+38.4 ps for hold at FF (``u_chan1/stg_free_slot[4]``) and 38.3 ps for
+setup at SS (``u_chan7/xbs_dest[0]``) in run top_eco_1.
+
+13.4 Timing with the neighbours joined
+--------------------------------------
+
+``make integration-timing`` times the block with 8 host PHY lanes and 16
+TSV write drivers joined to its ports, in functional mode, in one OpenSTA
+session per corner (SS and FF). Each session reads the kit libraries, the
+SRAM view, the black-box views of its corner, the top's sign-off netlist
+and parasitics, and the partition's sign-off netlist and parasitics for
+every instance, as the flat timing check does. The neighbours are added to
+a copy of the top's netlist at its ports, and each joined port of the top's
+SPEF becomes the neighbour's pin, so that the port nets keep their
+parasitics. The wires of the chip between the block's pins and the
+neighbours' are taken to have no length.
+
+The constraints are derived from the block's functional SDC at run time.
+Every command on a joined port is dropped, which removes the lane input
+delays, the credit output delays, the write-port output delays and the
+10 fF write-port load. The lane clocks are created on the PHYs' ``lane_clk``
+pins and the strobes on the drivers' ``wp_strobe`` pins, with the names and
+waveforms of the SDC. The rest of the SDC is kept as written: ``core_clk``
+at the block's clock pin, uncertainty, case analysis, derates, the budgets
+of the other ports and every exception. The partition's exceptions are
+mapped onto each instance as in the flat timing check. The run adds the
+constraints below.
+
+- The PHYs' ``core_clk`` pins are clocked at the mean insertion of
+  ``core_clk`` at the block's registers, taken 5% early and 5% late.
+- Each lane reset starts at its PHY pin with the block's reset bound of
+  941 ps, and its hold is not checked.
+- The PHY's arcs are not derated.
+
+The run checks the interfaces below at both corners and gives the worst
+slack of each. A joined pin that reaches an endpoint without a constraint
+fails the run, and every pin is checked against its own port's strobe or
+its own lane's clock. Header bits 27:13 of each lane (reserved) end on the
+block's input buffer and reach no register, so they are counted apart.
+
+============  ======  ==============================================================
+Interface     Pins    Check
+============  ======  ==============================================================
+tsv_data      1,168   window of every data, check and valid pin at its driver
+lane_input    1,288   lane outputs of the PHY into the partitions' lane capture
+credit        8       ``lane_credit`` into the PHY, on ``core_clk``
+lane_reset    8       reset bound from the PHY's ``lane_rst_n`` (setup only)
+============  ======  ==============================================================
+
+The routed top of run top_eco_1 gives the figures below.
+
+=============  ======  ===============  ===============  =======================================
+Interface      Check   SS slack (ps)    FF slack (ps)    Worst pin at SS
+=============  ======  ===============  ===============  =======================================
+tsv_data       setup   31.9             48.1             ``u_tsv_driver9/wp_data[41]`` (port 9)
+tsv_data       hold    38.3             92.3             ``u_tsv_driver10/wp_data[59]`` (port 10)
+lane_input     setup   412.5            467.8            ``u_host_phy1/lane_valid``
+lane_input     hold    64.5             71.0             ``u_host_phy0/lane_data[122]``
+credit         setup   175.3            307.2            ``u_host_phy4/lane_credit``
+credit         hold    127.8            57.0             ``u_host_phy1/lane_credit``
+lane_reset     bound   864.2            897.8            ``u_host_phy4/lane_rst_n``
+=============  ======  ===============  ===============  =======================================
+
+No joined pin is unconstrained at either corner, and the 120 reserved
+header pins reach no register. The driver's window gives the same worst
+margins as the window-and-spread report (section 10), so the view and the
+SDC time the window alike. The run does not measure the spread. The lane
+figures do not include the delay of the
+``BUFx4`` drive cell that the SDC puts on the block's inputs, since the
+PHY's figures hold at its own pin.
+
+Other views of the same cells, such as the neighbours' own once they
+exist, are timed in the same way with ``make integration-timing
+INTEGRATION_VIEWS=folder``, provided that they keep the pin names above.
+The run fails if a view is missing, if a joined port of the block has
+another width or direction than the views, or if a driver's window is
+checked against any clock but its own port's strobe.
+
+The run covers only paths through the joined pins. It leaves to the
+block's own timing the paths inside the block, the budgets of the other
+ports, the 60 ps arrival spread of the write ports (the window-and-spread
+report, section 10), clock insertion and skew, and shift mode. It does not
+time the neighbours themselves.
 
 14 What rests on the SRAM's typical view
 ========================================

@@ -762,9 +762,19 @@ edges. Data pins switch either way in any bit time, so the driver sees all
 transitions together, as DDR's DQS-to-DQ skew is specified. A limit on
 same-direction skew alone would pass a port whose rising edges arrive
 within 20 ps and whose falling edges each come 55 ps later, while its pins
-switch over 75 ps of the bit time. The arrivals are taken with each
-corner's own delays and no derate, because the budget of section 9.1 keeps
-OCV apart from the spread.
+switch over 75 ps of the bit time.
+
+The latest and the earliest arrival are taken within one delay analysis at
+a time. The spread is measured once over the late arrivals against the
+late strobe edge and once over the early arrivals against the early strobe
+edge, and the port's spread is the larger of the two. The kit gives every
+input pin its capacitance as a range, so the clock paths of the registers
+and of the strobe differ by about 50 ps at SS between the two analyses even
+without derate. That bound is shared by every pin and by the strobe, so it
+is not a difference between pins, and the setup and hold margins of
+section 9.1 keep it. The arrivals are taken with each corner's own delays
+and no derate, because the budget of section 9.1 keeps OCV apart from the
+spread.
 
 As built, each strobe passes its inverter, an ``HB4xp67`` and an
 ``HB1xp67`` delay cell (99 ps at SS and 48 ps at FF together) and a
@@ -778,13 +788,18 @@ Item                            SS                      FF
 Strobe edge                     1,035.0 to 1,077.8 ps   806.4 to 836.2 ps
 Setup margin, worst pin         31.9 ps                 48.1 ps
 Hold margin, worst pin          38.3 ps                 92.3 ps
-Spread                          76.3 to 102.7 ps        36.5 to 56.6 ps
+Spread                          27.6 to 54.5 ps         11.3 to 27.0 ps
+Rise to fall, worst pin         7.2 to 8.4 ps           0.3 to 0.7 ps
 ==============================  ======================  ======================
 
-The window holds at both corners. The spread misses 60 ps at SS on every
-port, and 53 to 57 ps of it is each pin's own rising-to-falling
-difference, so the bound leaves about 5 ps between pins. It is open until
-the output stage has matched edges.
+The window and the spread hold at both corners. Port 1 has the widest
+spread at SS (54.5 ps), set by its ``wp_valid`` pin, whose register is
+clocked behind the strobe's delay cells and launches up to 35 ps after the
+data registers. Taken across the analyses, the latest late against the
+earliest early arrival, the spread would be 76.3 to 102.7 ps at SS, of
+which 53.9 to 64.6 ps is a single pin's own late-to-early difference. The
+first pass reported that figure as the spread and took its per-pin part
+for a rising-to-falling difference.
 
 10 Protocol models
 ==================
