@@ -25,10 +25,21 @@ HANDOFF_CORNERS      := SS TT FF
 HANDOFF_MODES        := func shift
 HANDOFF_CHECK_CORNERS ?= SS FF
 
-# The top's view may differ from flat timing by 5 ps on a boundary arc.
-# That is below the 8 ps hold uncertainty, so a boundary path that passes
-# on the view cannot miss flat hold by more than the uncertainty covers.
+# The top's view may be optimistic against flat timing by 5 ps on any
+# boundary arc. That is below the 8 ps hold uncertainty, so a boundary path
+# that passes on the view cannot miss flat timing by more than the
+# uncertainty covers. On the functional data ports (cmd_*, rdret_in,
+# lane_valid, lane_header and lane_data checks, the clock-to-output of
+# wp_*, rdret_out and lane_credit) the view may also be pessimistic by no
+# more than 10 ps, about 1% of the core period, because every picosecond
+# there is budget that the parent loses on a timed path. The scan, ring and
+# reset arcs are reported with their pessimism and its cause instead. One
+# hold value must cover every chain flop behind a scan input, the ring
+# inputs cross the partitions' ring nodes, and the resets are bounded by a
+# maximum delay without clock latency, which the view can only widen by a
+# bound.
 HANDOFF_MARGIN_PS    ?= 5
+HANDOFF_AGREE_PS     ?= 10
 
 HANDOFF_TOP          := $(HANDOFF_DIR)/$(TOP_NAME)
 HANDOFF_CHAN         := $(HANDOFF_DIR)/$(CHAN_NAME)
@@ -38,7 +49,7 @@ HANDOFF_STA           = FLOW_HOME=$(FLOW_HOME) nice timeout 3600 sta -no_init -n
 HANDOFF_VIEW_KINDS   := slow typ fast
 
 .PHONY: handoff handoff-inputs handoff-top-views handoff-sdc check-handoff check-handoff-sdc \
-        check-handoff-boundary case-handoff-sdc
+        check-handoff-boundary case-handoff-sdc case-handoff-boundary
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -176,7 +187,10 @@ check-handoff-sdc:
 	test $$failed -eq 0
 
 # The top's view against flat timing at the slow and the fast corner, with
-# the hand-off constraints less their port delays and driving cells
+# the hand-off constraints less their port delays and driving cells.
+# HANDOFF_BOUNDARY_VIEW_DIR can point the check at other views.
+HANDOFF_BOUNDARY_VIEW_DIR ?= $(HANDOFF_TOP)
+
 check-handoff-boundary:
 	@failed=0; \
 	mkdir -p $(HANDOFF_WORK)/compare; \
@@ -190,10 +204,11 @@ check-handoff-boundary:
 	  CHECK_TOP_NETLIST=$(HANDOFF_TOP)/$(TOP_NAME).v CHECK_TOP_SPEF=$(HANDOFF_TOP)/$(TOP_NAME)_$$corner.spef \
 	  CHECK_BLOCK_NETLIST=$(HANDOFF_CHAN)/$(CHAN_NAME).v CHECK_BLOCK_SPEF=$(HANDOFF_CHAN)/$(CHAN_NAME)_$$corner.spef \
 	  CHECK_SDC=$(HANDOFF_WORK)/compare/boundary.sdc \
-	  COMPARE_VIEW=$(HANDOFF_TOP)/$(TOP_NAME)_$$kind.lib COMPARE_MARGIN=$(HANDOFF_MARGIN_PS) \
+	  COMPARE_VIEW=$(HANDOFF_BOUNDARY_VIEW_DIR)/$(TOP_NAME)_$$kind.lib \
+	  COMPARE_MARGIN=$(HANDOFF_MARGIN_PS) COMPARE_AGREE=$(HANDOFF_AGREE_PS) \
 	  COMPARE_REPORT=$(HANDOFF_WORK)/compare/$$corner.txt \
 	    $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/compare_boundary.tcl > $$log 2>&1 || failed=1; \
-	  grep -e '^compare_boundary' -e '^Error' $$log; \
+	  grep -e '^compare_boundary' -e '^Error' $$log | grep -v -e 'outputs measured' -e 'inputs measured'; \
 	  grep -q '^compare_boundary PASS' $$log || { failed=1; grep -q '^compare_boundary FAIL' $$log || echo "compare_boundary FAIL: $$corner, no verdict"; }; \
 	done; \
 	test $$failed -eq 0
@@ -214,3 +229,24 @@ case-handoff-sdc:
 	  > $(CASES_WORK)/handoff_misspelt.sdc
 	@grep -q lane_vaild $(CASES_WORK)/handoff_misspelt.sdc || { echo "case check_sdc: no port to misspell"; exit 1; }
 	$(call expect_failure,check_sdc,check-handoff-sdc HANDOFF_SDC_CASES=$(CHAN_NAME):func HANDOFF_CHECK_CORNERS=SS HANDOFF_SDC_FILE=$(CASES_WORK)/handoff_misspelt.sdc HANDOFF_WORK=$(CASES_WORK)/handoff)
+
+# The slow view with the setup of one lane data input lowered by 20 ps,
+# which the check must find optimistic
+case-handoff-boundary:
+	@mkdir -p $(CASES_WORK)/handoff_view
+	@awk 'BEGIN { n = 0 } \
+	  /pin\("lane_data\[0\]"\)/ { inside = 1 } \
+	  inside && /timing\(\)/ { setup = 0 } \
+	  inside && /timing_type : setup_rising/ { setup = 1 } \
+	  inside && setup && /values\("/ { \
+	    match($$0, /values\("[^"]*"/); head = substr($$0, 1, RSTART + 7); body = substr($$0, RSTART + 8, RLENGTH - 9); \
+	    tail = substr($$0, RSTART + RLENGTH); count = split(body, parts, ","); body = ""; \
+	    for (i = 1; i <= count; i++) body = body (i > 1 ? "," : "") sprintf("%.5f", parts[i] - 20); \
+	    $$0 = head body "\"" tail; n++ } \
+	  inside && /^    }/ { inside = 0; setup = 0 } \
+	  { print } END { if (n == 0) exit 1 }' \
+	  $(HANDOFF_TOP)/$(TOP_NAME)_slow.lib > $(CASES_WORK)/handoff_view/$(TOP_NAME)_slow.lib \
+	  || { echo "case compare_boundary: no lane_data[0] setup to lower"; exit 1; }
+	$(call expect_failure,compare_boundary,check-handoff-boundary HANDOFF_CHECK_CORNERS=SS HANDOFF_BOUNDARY_VIEW_DIR=$(CASES_WORK)/handoff_view HANDOFF_WORK=$(CASES_WORK)/handoff_boundary)
+	@grep -q '^compare_boundary: lane_data setup_rising lane_clk optimistic' $(CASES_WORK)/compare_boundary.log \
+	  || { echo "case compare_boundary: the lowered lane_data setup was not found optimistic"; exit 1; }

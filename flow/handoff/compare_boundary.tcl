@@ -13,6 +13,7 @@ source [file join [file dirname [info script]] .. .. scripts sta_load.tcl]
 
 set view_lib   $::env(COMPARE_VIEW)
 set margin_ps  $::env(COMPARE_MARGIN)
+set agree_ps   $::env(COMPARE_AGREE)
 set report     $::env(COMPARE_REPORT)
 
 # write_timing_model leaves out the derates. The top's SDC derates the
@@ -227,12 +228,23 @@ set excepted  {}
 set worst     0.0
 set worst_arc ""
 set rows      {}
+set groups    {}
+
+# Figures are grouped by port, arc and clock, bus bits and lane numbers
+# dropped: lane_data hold_rising lane_clk
+proc arc_group {pin related type} {
+  regsub {\[[0-9]+\]$} $pin {} port
+  regsub {(\[[0-9]+\]|[0-9]+)$} [string map {"[" "" "]" ""} $related] {} clock
+  regsub {[0-9]+$} $clock {} clock
+  return "$port $type $clock"
+}
 
 proc record {pin related type side view flat} {
-  upvar #0 compared compared worst worst worst_arc worst_arc rows rows spread spread
+  upvar #0 compared compared worst worst worst_arc worst_arc rows rows spread spread groups groups
   set difference [expr {$view - $flat}]
   incr compared
   dict lappend spread $type $difference
+  dict lappend groups [arc_group $pin $related $type] [list $difference "$pin $related [lindex {rise fall} $side]"]
   lappend rows [format "%-22s %-14s %-13s %-4s %9.1f %9.1f %7.1f" $pin $related $type \
     [lindex {rise fall} $side] $view $flat $difference]
   if {abs($difference) > abs($worst)} {
@@ -324,7 +336,7 @@ dict for {key values} $arcs {
 }
 
 # ----------------------------------------------------------------------------
-# Verdict
+# Report
 # ----------------------------------------------------------------------------
 
 set file [open $report w]
@@ -359,12 +371,79 @@ foreach arc [lrange $unmatched 0 9] {
   puts "compare_boundary: no flat path for $arc"
 }
 
+# ----------------------------------------------------------------------------
+# Bounds by arc group
+# ----------------------------------------------------------------------------
+
+# A negative difference is the view being optimistic, and no group may be
+# more optimistic than the margin. The functional data groups must also
+# agree within the second bound on the pessimistic side. The other groups
+# report their pessimism with its cause, because a single-value view
+# cannot follow it there.
+set functional {cmd_valid cmd_tag cmd_pc cmd_sid rdret_in lane_valid lane_header lane_data
+                wp_data wp_check wp_valid wp_strobe rdret_out lane_credit}
+set informed {
+  scan_in       "one hold value per chain input, set by the partition's chain head across its clocks"
+  ring_in_data  "ring paths cross the partitions' ring nodes, whose views give one value per pin"
+  ring_in_valid "ring paths cross the partitions' ring nodes, whose views give one value per pin"
+  ring_out_data  "ring paths cross the partitions' ring nodes, whose views give one value per pin"
+  ring_out_valid "ring paths cross the partitions' ring nodes, whose views give one value per pin"
+  core_rst_n    "reset bounded by a maximum delay without clock latency, widened by the bound on the latency derate"
+  ring_rst_n    "reset bounded by a maximum delay without clock latency, widened by the bound on the latency derate"
+  lane_rst_n    "reset bounded by a maximum delay without clock latency, widened by the bound on the latency derate"
+}
+
+set failures {}
+foreach name [lsort [dict keys $groups]] {
+  set entries [lsort -real -index 0 [dict get $groups $name]]
+  lassign [lindex $entries 0] low low_arc
+  lassign [lindex $entries end] high high_arc
+  set port [lindex $name 0]
+  if {$port in $functional} {
+    set class "agree"
+  } elseif {[dict exists $informed $port]} {
+    set class "information"
+  } else {
+    set class "unbounded"
+  }
+  set verdict ok
+  if {$low < -$margin_ps} {
+    set verdict optimistic
+    lappend failures [format "%s optimistic by %.1f ps (%s)" $name [expr {-$low}] $low_arc]
+  } elseif {$class eq "agree" && $high > $agree_ps} {
+    set verdict pessimistic
+    lappend failures [format "%s pessimistic by %.1f ps (%s)" $name $high $high_arc]
+  } elseif {$class eq "unbounded"} {
+    set verdict unbounded
+    lappend failures "$name has no stated bound"
+  }
+  set line [format "compare_boundary: group %-32s %-11s %5d figures, view minus flat %7.1f to %7.1f ps, %s" \
+              $name $class [llength $entries] $low $high $verdict]
+  if {$class eq "information" && $verdict eq "ok" && $high > $agree_ps} {
+    append line ", [dict get $informed $port]"
+  }
+  puts $line
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
 if {[llength $unmatched] > 0} {
   puts "compare_boundary FAIL: $corner, [llength $unmatched] arcs of the view without a flat path"
   exit 1
 }
-if {$compared == 0 || abs($worst) > $margin_ps} {
-  puts [format "compare_boundary FAIL: %s, worst difference %.1f ps over %s ps" $corner $worst $margin_ps]
+if {$compared == 0} {
+  puts "compare_boundary FAIL: $corner, no figure compared"
   exit 1
 }
-puts [format "compare_boundary PASS: %s, worst difference %.1f ps within %s ps" $corner $worst $margin_ps]
+if {[llength $failures] > 0} {
+  foreach failure $failures {
+    puts "compare_boundary: $failure"
+  }
+  puts [format "compare_boundary FAIL: %s, %d arc groups out of bounds (optimism %s ps, functional pessimism %s ps)" \
+          $corner [llength $failures] $margin_ps $agree_ps]
+  exit 1
+}
+puts [format "compare_boundary PASS: %s, %d arc groups, no view optimistic by more than %s ps, functional groups within %s ps" \
+        $corner [dict size $groups] $margin_ps $agree_ps]

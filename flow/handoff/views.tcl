@@ -109,11 +109,19 @@ write_timing_model -library_name ${top}_$kind -cell_name $top $view_dir/${top}_$
 # ----------------------------------------------------------------------------
 
 # The model leaves out the SDC's derates, and a parent derates only delays,
-# never a setup or hold value. As in the partition's views, each input's
-# checks are widened by the slack that the derates take from its paths
-# inside the top, measured against a port delay without a reference pin,
-# whose latency would be derated as well. The clock of each input is the
-# one that the model relates its checks to.
+# never a setup or hold value. Each input's checks are widened by what the
+# derates add to the model's own figure on its paths inside the top (the
+# arrival less the capture latency, plus the check), measured against a
+# port delay without a reference pin, whose latency would be derated as
+# well. The clock of each input is the one that the model relates its
+# checks to.
+#
+# The figure is used rather than the slack because the resets are bounded
+# by a maximum delay that ignores clock latency. Their slack leaves out the
+# early derate of the capture latency, which the figure and the parent both
+# subtract. Where such a path ends at a partition pin, the partition's view
+# misses the same share of its own tree, so the derate's bound on that tree
+# (its max_clock_tree_path) is added as well.
 set file [open $view_dir/${top}_$kind.lib]
 set text [read $file]
 close $file
@@ -137,27 +145,106 @@ dict for {pin clock} $input_clocks {
   }
 }
 
-proc input_slacks {ports} {
-  set found {}
-  foreach port $ports {
-    dict set found [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
-  }
-  return $found
+# Early derate and the partition's tree, by clock pin
+set file [open $::env(VIEW_SDC)]
+set sdc_text [read $file]
+close $file
+if {![regexp -line {^set_timing_derate -early -cell_delay\s+(\S+)\s*$} $sdc_text -> early_derate]} {
+  puts "views FAIL: no early cell derate in $::env(VIEW_SDC)"
+  exit 1
 }
-set derated [input_slacks $checked]
-unset_timing_derate
-set nominal [input_slacks $checked]
-
-set widen {}
-dict for {name slacks} $derated {
-  lassign $slacks setup hold
-  lassign [dict get $nominal $name] setup_nominal hold_nominal
-  foreach {check with without} [list setup_rising $setup $setup_nominal hold_rising $hold $hold_nominal] {
-    if {[string is double -strict $with] && [string is double -strict $without] && abs($with) < 1e6} {
-      dict set widen $name $check [expr {max(0.0, $without - $with)}]
+set file [open $::env(VIEW_CHAN_LIB)]
+set chan_lines [split [read $file] "\n"]
+close $file
+set chan_trees {}
+set clock_pin ""
+set tree_arc 0
+foreach line $chan_lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> clock_pin]} {
+    set tree_arc 0
+  } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+    set tree_arc [expr {$type eq "max_clock_tree_path"}]
+  } elseif {$tree_arc && [regexp {values\("([^"]+)"\)} $line -> value]} {
+    set value [string trim $value]
+    if {![dict exists $chan_trees $clock_pin] || $value > [dict get $chan_trees $clock_pin]} {
+      dict set chan_trees $clock_pin $value
     }
   }
 }
+if {[dict size $chan_trees] == 0} {
+  puts "views FAIL: no max_clock_tree_path in $::env(VIEW_CHAN_LIB)"
+  exit 1
+}
+
+# {port check side} -> worst figure in ps, and the partition tree behind
+# a worst setup end that is bounded without latency
+proc input_figures {ports} {
+  upvar #0 input_clocks input_clocks
+  set found {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    set clock [dict get $input_clocks $name]
+    set endpoints [get_fanout -from $port -endpoints_only -flat]
+    if {[llength $endpoints] == 0} {
+      continue
+    }
+    foreach edge {rise fall} side {0 1} {
+      set ends [find_timing_paths -${edge}_from $port -to $endpoints -path_delay min_max \
+                  -group_path_count [expr {2 * [llength $endpoints] + 10}] -endpoint_path_count 2]
+      foreach end $ends {
+        if {[$end is_unconstrained] || [$end target_clk] eq "NULL"
+            || [get_full_name [$end target_clk]] ne $clock} {
+          continue
+        }
+        set arrival [expr {1e12 * [$end data_arrival_time]}]
+        set latency [expr {1e12 * [$end target_clk_delay]}]
+        set margin  [expr {1e12 * [$end margin]}]
+        if {[$end min_max] eq "max"} {
+          set check setup_rising
+          set value [expr {$arrival - $latency + $margin}]
+        } else {
+          set check hold_rising
+          set value [expr {$latency - $arrival + $margin}]
+        }
+        if {![dict exists $found $name $check $side] || $value > [lindex [dict get $found $name $check $side] 0]} {
+          set tree ""
+          set cell [get_cells -quiet -of_objects [[$end path] pin]]
+          if {$check eq "setup_rising" && [$end is_path_delay] && $cell ne ""
+              && [get_property $cell ref_name] eq "wds_chan"} {
+            set tree [get_property [[$end target_clk_path] pin] lib_pin_name]
+          }
+          dict set found $name $check $side [list $value $tree]
+        }
+      }
+    }
+  }
+  return $found
+}
+set derated [input_figures $checked]
+unset_timing_derate
+set nominal [input_figures $checked]
+
+set widen {}
+set trees 0
+dict for {name checks} $derated {
+  dict for {check sides} $checks {
+    set amount 0.0
+    dict for {side entry} $sides {
+      lassign $entry value tree
+      if {![dict exists $nominal $name $check $side]} {
+        continue
+      }
+      set added [expr {$value - [lindex [dict get $nominal $name $check $side] 0]}]
+      if {$tree ne "" && [dict exists $chan_trees $tree]} {
+        set added [expr {$added + (1.0 - $early_derate) * [dict get $chan_trees $tree]}]
+        incr trees
+      }
+      set amount [expr {max($amount, $added)}]
+    }
+    dict set widen $name $check $amount
+  }
+}
+puts "views: $trees reset checks widened for the partition's tree"
 
 set out   {}
 set pin   ""
