@@ -158,21 +158,19 @@ TOP_ROUND_SCRIPT  := flow/sheepshead_wds/eco_final.tcl
 # whose neighbourhood each round clears before it routes
 TOP_ECO_PINS      := flow/sheepshead_wds/eco_pins.txt
 
-# Round 2 repairs hold, slew and the clock on round 1's wires. Round 3
-# adds the write ports' output stage, the crossbar grant paths that flat
-# timing misses, the drivers that the slew repair leaves, and the north
-# supply straps.
-$(eval $(call eco_round,eco2,eco,,0))
-$(eval $(call eco_round,eco3,eco2,port_stage.tcl eco_boundary.tcl eco_slew.tcl,1))
+# Round 2 repairs hold, slew and the clock on round 1's wires, and adds
+# the write ports' output stage, the crossbar grant paths that flat timing
+# misses, the drivers that the slew repair leaves, and the north supply
+# straps.
+$(eval $(call eco_round,eco2,eco,port_stage.tcl eco_boundary.tcl eco_slew.tcl,1))
 
-TOP_FINAL_VARIANT := eco3
+TOP_FINAL_VARIANT := eco2
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
 
 top-final:
 	$(MAKE) top-routed
 	$(MAKE) top-eco
 	$(MAKE) top-eco2
-	$(MAKE) top-eco3
 
 # ----------------------------------------------------------------------------
 # Reports and checks

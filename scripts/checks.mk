@@ -190,7 +190,7 @@ CASE_REGISTER        ?= u_passthrough*
 check-cases: case-four-state case-scan-shift case-slvt-share case-util-channels \
              case-port-window case-clock-tree case-flat-timing case-flat-timing-exceptions \
              case-shift-false-path case-floorplan-outline case-ir-sum case-port-report case-lane-clock \
-             case-integration-timing
+             case-integration-timing case-handoff-sdc case-handoff-boundary
 
 # A copy of the RTL with the reset of one grant-spacing counter removed
 case-four-state:

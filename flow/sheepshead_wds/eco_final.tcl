@@ -250,22 +250,17 @@ set arrivals_before [clock_arrivals $shift_clock_pins]
 # The root, east and west buffers drive 40 to 57 fF over nets of about
 # 100 um, and in run top_eco_1 the far partitions' clock pins saw 115 to
 # 122 ps edges and came 24 ps after the near ones at SS. The buffers are
-# upsized, and their output nets are routed at twice the width and
-# spacing, which about halves their resistance.
+# upsized. Their nets are kept at the default width, since a first try at
+# twice the width and spacing left 96 rectangle-only violations on M4 and
+# M5 that detailed routing could not clear.
 set branch_cell BUFx16f_ASAP7_75t_L
-if {[$::block findNonDefaultRule clock_branch] eq "NULL"} {
-  create_ndr -name clock_branch -spacing *2 -width *2
-}
 foreach name {clock_partition_root clock_partition_east clock_partition_west} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 68 "ECO: $name of the partitions' clock branch is not in the database"
   }
   $inst setDoNotTouch 0
-  set output [[$inst findITerm Y] getNet]
-  $output setDoNotTouch 0
   replace_cell [get_cells $name] $branch_cell
-  assign_ndr -ndr clock_branch -net [$output getName]
   $inst setDoNotTouch 1
 }
 set partition_pins {}
