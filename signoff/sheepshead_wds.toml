@@ -13,11 +13,12 @@ patience = 3
 # Build outputs
 # ----------------------------------------------------------------------------
 
-# The final database is the post-route repair's (variant eco), made from
-# the routed one (variant base), which also holds the synthesized netlist.
+# The final database is the second post-route repair's (variant eco2),
+# made from the first repair's (eco) and the routed one (base), which also
+# holds the synthesized netlist.
 [vars]
 flow    = "build/sheepshead_wds/results/asap7/sheepshead_wds"
-variant = "eco"
+variant = "eco2"
 views   = "build/wds_chan/views"
 chan    = "build/wds_chan/results/asap7/wds_chan/base"
 stage   = "6_final"

@@ -55,7 +55,7 @@ set driver [get_cells -quiet $eco_driver]
 if {[llength $driver] != 1} {
   error "eco_boundary: no single cell $eco_driver"
 }
-replace_cell $driver [get_lib_cells */$eco_driver_cell]
+replace_cell $driver $eco_driver_cell
 
 # ----------------------------------------------------------------------------
 # Grant register clock
