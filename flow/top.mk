@@ -109,11 +109,13 @@ top-eco:
 # lose their wires first. Where the router stops on another such pin, the
 # nets around it are cleared too and routing starts again, up to three
 # times. $(1) variant, $(2) the variant it starts from, $(3) the round's
-# fragments, $(4) 1 to add the north supply straps after routing.
+# fragments that remove cells, run ahead of pin access, $(4) its other
+# fragments, run after the slew repair, $(5) 1 to add the north supply
+# straps after routing.
 define eco_round
 $(1)_RESULTS := $$(TOP_WORK)/results/asap7/$$(TOP_NAME)/$(1)
 $(1)_LOGS    := $$(TOP_WORK)/logs/asap7/$$(TOP_NAME)/$(1)
-$(1)_ORFS     = $$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_FRAGMENTS="$(3)" ECO_GRID=$(4)
+$(1)_ORFS     = $$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_EARLY_FRAGMENTS="$(3)" ECO_FRAGMENTS="$(4)" ECO_GRID=$(5)
 
 top-$(1)-repair:
 	rm -rf $$($(1)_RESULTS)
@@ -162,7 +164,7 @@ TOP_ECO_PINS      := flow/sheepshead_wds/eco_pins.txt
 # the write ports' output stage, the crossbar grant paths that flat timing
 # misses, the drivers that the slew repair leaves, and the north supply
 # straps.
-$(eval $(call eco_round,eco2,eco,port_stage.tcl eco_boundary.tcl eco_slew.tcl,1))
+$(eval $(call eco_round,eco2,eco,port_stage.tcl,eco_boundary.tcl eco_slew.tcl,1))
 
 TOP_FINAL_VARIANT := eco2
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)

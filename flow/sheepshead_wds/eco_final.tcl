@@ -270,6 +270,19 @@ foreach pin [get_pins u_chan*/core_clk] {
 utl::info FLW 69 "ECO: partition clock pins at $partition_pins ps (slow, derated, new wires unextracted)"
 
 # ----------------------------------------------------------------------------
+# Fragments ahead of pin access
+# ----------------------------------------------------------------------------
+
+# ECO_EARLY_FRAGMENTS names edits that remove cells. They run ahead of pin
+# access, since the router's pin data does not follow a deleted cell, and
+# global routing then crashed in FlexPA::genInstAccessPoints (signal 11).
+if {[info exists ::env(ECO_EARLY_FRAGMENTS)]} {
+  foreach fragment $::env(ECO_EARLY_FRAGMENTS) {
+    source [file join [file dirname [info script]] $fragment]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Incremental global routing
 # ----------------------------------------------------------------------------
 
