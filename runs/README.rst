@@ -8,7 +8,8 @@ Sheepshead-WDS Runs
 
 Each run that decided something has a record in this folder. The table
 lists every run with the stage it reached. Slacks are at SS unless stated,
-hold at FF, and area is standard-cell area.
+hold at FF, and area is standard-cell area. The area of the top counts its
+own cells, without the partitions and SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +76,7 @@ hold at FF, and area is standard-cell area.
      - 10.6
      - none
      - 0
-     - not recorded
+     - 3,144.1
    * - top_cts_2
      - top
      - clock tree
@@ -92,7 +93,7 @@ hold at FF, and area is standard-cell area.
      - not recorded
      - -27.6 at SS, -16 at FF, -130 in shift
      - 0
-     - not read
+     - not recorded
      - not recorded
    * - top_route_2
      - top
@@ -102,13 +103,13 @@ hold at FF, and area is standard-cell area.
      - -10.9 at SS, -46.5 at FF, -74.8 in shift
      - 0
      - 0
-     - not recorded
+     - 5,323.9
    * - top_eco_1
      - top
      - post-route repair, sign-off
      - met
      - 0
      - -9.4 at SS, -28.2 at FF, -2.0 in shift
-     - not read
-     - 0
      - not recorded
+     - 0
+     - 5,388.8

@@ -263,7 +263,7 @@ case-flat-timing-exceptions:
 
 # The README's picture, runs/layout_top.png, is made by this target from the
 # top's latest database.
-LAYOUT_DB ?= $(lastword $(sort $(wildcard build/sheepshead_wds/results/asap7/sheepshead_wds/*/[3-6]_*.odb)))
+LAYOUT_DB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 
 layout-picture:
 	@test -f "$(LAYOUT_DB)" || { echo "layout-picture: no top database" >&2; exit 1; }
