@@ -113,3 +113,12 @@ own cells, without the partitions and SRAMs.
      - not recorded
      - 0
      - 5,388.8
+   * - top_eco_2
+     - top
+     - second post-route repair, sign-off
+     - +37.8 (met)
+     - 0
+     - -3.0 at SS, -7.7 at FF, -7.7 in shift
+     - not recorded
+     - 0
+     - 5,481.4
