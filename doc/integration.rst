@@ -454,16 +454,18 @@ whenever ``core_clk`` runs, and ``wp_valid`` marks the half beats.
 The spread is taken within one delay analysis at a time, over the late
 arrivals against the late strobe edge and over the early arrivals against
 the early strobe edge, and the larger counts (Sheepshead-WDS
-Specification, section 9.2). The routed top of run top_eco_1 gives the
-figures below (``make check-port-window``, all 16 ports).
+Specification, section 9.2). The routed top of run top_eco_2 gives the
+figures below (``make check-port-window``, all 16 ports), with the
+balanced output stage (``INVx2`` and ``BUFx4`` on every data and check
+pin).
 
 =============================  ==================  ==================
 Item                           SS                  FF
 =============================  ==================  ==================
-Setup margin, worst pin        31.9 ps (port 9)    48.1 ps (port 9)
-Hold margin, worst pin         38.3 ps (port 10)   92.3 ps (port 2)
-Spread of 73 pins              27.6 to 54.5 ps     11.3 to 27.0 ps
-Rise to fall, worst pin        7.2 to 8.4 ps       0.3 to 0.7 ps
+Setup margin, worst pin        62.7 ps (port 9)    62.6 ps (port 9)
+Hold margin, worst pin         24.7 ps (port 10)   93.0 ps (port 10)
+Spread of 73 pins              13.2 to 32.6 ps     7.4 to 19.9 ps
+Rise to fall, worst pin        1.1 to 4.6 ps       0.6 to 0.7 ps
 =============================  ==================  ==================
 
 The window and the spread hold at both corners. ``make port-report``
@@ -796,7 +798,7 @@ every other cell. The figures below rest on it and are estimates:
 15 Open items
 =============
 
-The items below were open at hand-off, as of run top_eco_1. Those that
+The items below were open at hand-off, as of run top_eco_2. Those that
 sign-off or the project's own checks measure stand in the top's pending
 list with their figures.
 
@@ -807,34 +809,23 @@ list with their figures.
    * - Item
      - State
    * - Hold
-     - Setup is met in both modes at every corner. Hold misses by 9.4 ps
-       at SS and 28.2 ps at FF in functional mode (35 endpoints at FF, SRAM address
-       and write inputs and the ring node's chain), and by 2.0 ps at
-       ``scan_out[4]`` in shift.
+     - Setup is met in both modes at every corner. Hold misses by 3.0 ps
+       at SS (``cmd_tag[1]``) and by 7.7 ps at FF on 6 write-address scan
+       inputs of ``u_stage0``, in both modes. Flat timing also shows
+       24.1 ps at FF in shift mode from ``scan_in[30]``.
    * - Slew
-     - 55 pins over the 320 ps limit at SS, worst 490 ps. 22 core clock
-       pins over 60 ps at TT, worst 123.3 ps.
-   * - Static drop
-     - 2.65% on VSS and 2.55% on VDD, with the former 3 mW added to each
-       SRAM's Liberty power. The top's share is now 2.25% with no adder
-       (section 3.3).
+     - 6 pins over the 320 ps limit at SS, worst 429 ps on a long
+       ring-node net. 3 core clock pins over 60 ps at TT, worst 77.2 ps.
    * - Core clock skew
-     - 125.0 ps at SS through the hierarchy against 100 ps, met at FF
-       (85.0 ps)
-   * - Write-port spread
-     - 76.3 to 102.7 ps at SS against 60 ps. Each pin's own rising and
-       falling edges differ by 53 to 57 ps, so only an output stage with
-       matched edges can meet it.
-   * - Flat timing
-     - Setup -7.8 ps at SS on ``u_chan7``'s crossbar request, which
-       sign-off on the partition's Liberty view meets, and the hold misses
-       above
+     - 125.7 ps at SS through the hierarchy against 100 ps, met at FF
+       (92.8 ps)
+   * - Top view against flat timing
+     - The top's Liberty view reads the clock-to-output of the write
+       ports and the pass-through outputs up to 10.4 ps early at SS
+       (section 13.1)
    * - Rate at a 128-cycle lag
      - About 85% of full rate at WL = 8 (1,693 bursts per 1,000 cycles),
        against full rate in the requirements (Sheepshead-WDS
        Specification, section 5.4)
-   * - Views
-     - The top's own LEF and Liberty, and the black-box views of the TSV
-       write driver and the host PHY, are not built (section 13).
    * - SRAM timing and power
      - Rest on the macro's typical-only view and are estimates (section 14)
