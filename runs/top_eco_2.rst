@@ -183,3 +183,19 @@ The window-and-spread report of all 16 ports at SS and FF, written by
 reports 208.9 mW on the workload, setup slack +37.8 ps and 5,481.4 um2 of
 top cells. DRC passed in 2,269 s. ``make check-ir-sum`` adds the
 partition's drop: 1.99% on VDD and 2.30% on VSS against 3%.
+
+The scan shift simulation shifts all 32 chains of the final top.
+``make integration-timing`` passes at SS and FF (TSV window at least
+62.6 ps setup and 24.7 ps hold, no joined pin unconstrained). ``make
+handoff`` wrote the views of both levels. ``make check-handoff`` reads
+every hand-off SDC without an unmatched name or an unconstrained
+endpoint, and fails its comparison of the top's view with flat timing::
+
+    compare_boundary: rdret_out rising_edge core_clk optimistic by 9.6 ps (rdret_out[120] core_clk rise)
+    compare_boundary: wp_data rising_edge core_clk optimistic by 6.4 ps (wp_data[243] core_clk rise)
+    compare_boundary: lane_data hold_rising lane_clk pessimistic by 16.9 ps (lane_data[612] lane_clk[4] rise)
+    compare_boundary FAIL: SS, 6 arc groups out of bounds (optimism 5 ps, functional pessimism 10 ps)
+
+The whole run ended SIGNOFF FAIL only on its IR item ``pending/*``,
+since the pending list still held the IR row. With the row removed,
+``signoff run --only ir`` on the same database passes.

@@ -33,8 +33,10 @@ The core skew through the hierarchy misses at SS. The RTL is frozen
 ## Targets and measured results
 
 The top's figures below come from the whole sign-off run of run top_eco_2
-(SIGNOFF OPEN: every failed check is on the pending list) and the own
-checks on its netlist and parasitics, at commit @COMMIT@ and the commit
+(SIGNOFF FAIL only because the pending list still held the IR row, under
+which the run found nothing to fail; the row is now removed) and the own
+checks on its netlist and parasitics. Its databases were made by the
+scripts of commit 8170aca, and the figures were entered in the commit
 that adds them (see `git log runs/top_eco_2.rst`). The partition's come
 from its whole sign-off run against the revised limits (`runs/signoff.csv`).
 Each row names the run that gave it, recorded under `runs/`.
@@ -66,8 +68,8 @@ Each row names the run that gave it, recorded under `runs/`.
 | Flat timing across the hierarchy | not negative | setup met at SS and FF; hold -7.7 ps at FF, -24.1 ps in shift at FF | top_eco_2, `make check-flat-timing` |
 | Write-port window at SS and FF | 350 ps before, 300 ps after | met, at least 62.7 ps of setup and 24.7 ps of hold margin | top_eco_2, `make check-port-window` |
 | Spread of 73 data pins per write port | 60 ps or less | 13.2 to 32.6 ps at SS, 7.4 to 19.9 ps at FF; worst pin rise-to-fall 4.6 ps | top_eco_2, `make check-port-window` |
-| Interfaces with the neighbours' black boxes | met | @INTEG@ | top_eco_2, `make integration-timing` |
-| Scan shift through every chain | every chain shifts | @SCAN@ | top_eco_2, `make check-scan-shift` |
+| Interfaces with the neighbours' black boxes | met | met at SS and FF: TSV window at least 62.6 ps setup and 24.7 ps hold, lane inputs 64.5 ps hold, credit 51.9 ps hold, no joined pin unconstrained | top_eco_2, `make integration-timing` |
+| Scan shift through every chain | every chain shifts | 32 chains pass on the final top, 3 on the partition | top_eco_2, `make check-scan-shift` |
 | SLVT share | 32% of cells or less | 14.5% partition, 12.8% top, 14.1% of the whole | chan_route_2, top_eco_2, `make check-slvt-share` |
 | Top sign-off | SIGNOFF PASS | not passed; misses in electrical, slack and clocks | top_eco_2 |
 
@@ -124,7 +126,11 @@ Open, with its figure in `signoff/pending`:
   recorded in runs/top_eco_1.rst and runs/top_eco_2.rst.
 - Flat timing: hold as above, and 24.1 ps at FF in shift mode on a path
   inside the top from `scan_in[30]` that sign-off does not report.
-- The hand-off check of the top's view against flat timing: @HANDOFF@
+- The hand-off check of the top's Liberty view against flat timing
+  (`make check-handoff`). Every hand-off SDC reads cleanly with no
+  unconstrained endpoint, but the view reads the clock-to-output of
+  `rdret_out`, `wp_data` and `wp_check` up to 9.6 ps early at SS (bound
+  5 ps), and lane-input hold up to 16.9 ps pessimistic (bound 10 ps).
 - Full rate at a command lag of 128 cycles. The staging size is fixed at
   three SRAMs per channel, and a slot is held `L + WL + 15` cycles, so full
   rate needs `L + WL + 15 <= 128`. At a lag of 128 and WL = 8 a channel
@@ -199,3 +205,21 @@ floorplan check of the final top.
 | `tests/cases/` | bad inputs that the own checks fail on |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0` on the commit that adds this section. It is
+released from the best routed databases, run top_eco_2, and **the block is
+not signed off**: the partition passes its sign-off run, and the top's run
+misses hold by up to 7.7 ps on 7 endpoints, slew on 6 pins, clock-pin
+slew on 3 pins and the core skew through the hierarchy (125.7 ps at SS
+against 100 ps), each listed under "What is closed and what is open" and
+in `signoff/pending` with its cause. The hand-off (`make handoff`) holds
+both levels' GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and SDC,
+and the neighbours' black-box views. `make signoff` was not run from a
+clean checkout for this release.
+
+To rebuild: on a machine with the tools above, `make signoff` builds the
+partition, its views and the top from RTL to GDS, both repair rounds
+included, runs both sign-off configurations and the own checks; `make
+handoff` then writes the hand-off views.
