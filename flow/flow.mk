@@ -35,7 +35,7 @@ define chan_run_check
 	@grep -q '$(3)' $(CHAN_WORK)/logs/asap7/$(CHAN_NAME)/base/$(2).log
 endef
 
-.PHONY: chan-synth chan-floorplan chan-place chan-gpl chan-gpl-check chan-cts chan-grt \
+.PHONY: chan-synth chan-floorplan chan-place chan-gpl chan-gpl-place chan-gpl-check chan-cts chan-grt \
         chan-route chan-final chan-views chan-cells chan-timing chan-check \
         chan-early chan-signoff chan-clean
 
@@ -78,10 +78,12 @@ chan-final:
 
 # Through global placement with scan stitched, then the constraint, macro
 # and supply checks in both modes.
-chan-gpl:
+chan-gpl: chan-gpl-place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) chan-gpl-check
+
+chan-gpl-place:
 	$(CHAN_ORFS) floorplan
 	$(CHAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) chan-gpl-check
 
 chan-gpl-check:
 	$(call chan_run_check,flow/common/gpl_check.tcl,gpl_check_func,^gpl_check PASS,CHECK_MODE=func CHECK_SDC=constraints/wds_chan_func.sdc)
