@@ -230,23 +230,31 @@ case-handoff-sdc:
 	@grep -q lane_vaild $(CASES_WORK)/handoff_misspelt.sdc || { echo "case check_sdc: no port to misspell"; exit 1; }
 	$(call expect_failure,check_sdc,check-handoff-sdc HANDOFF_SDC_CASES=$(CHAN_NAME):func HANDOFF_CHECK_CORNERS=SS HANDOFF_SDC_FILE=$(CASES_WORK)/handoff_misspelt.sdc HANDOFF_WORK=$(CASES_WORK)/handoff)
 
-# The slow view with the setup of one lane data input lowered by 20 ps,
-# which the check must find optimistic
+# The slow view with the setup of one lane data input and the
+# clock-to-output of one read-return output lowered by 20 ps, each of which
+# the check must find optimistic
 case-handoff-boundary:
 	@mkdir -p $(CASES_WORK)/handoff_view
-	@awk 'BEGIN { n = 0 } \
-	  /pin\("lane_data\[0\]"\)/ { inside = 1 } \
-	  inside && /timing\(\)/ { setup = 0 } \
-	  inside && /timing_type : setup_rising/ { setup = 1 } \
-	  inside && setup && /values\("/ { \
-	    match($$0, /values\("[^"]*"/); head = substr($$0, 1, RSTART + 7); body = substr($$0, RSTART + 8, RLENGTH - 9); \
-	    tail = substr($$0, RSTART + RLENGTH); count = split(body, parts, ","); body = ""; \
+	@awk 'function lower(line,  head, body, tail, count, parts, i) { \
+	    match(line, /values\("[^"]*"/); head = substr(line, 1, RSTART + 7); body = substr(line, RSTART + 8, RLENGTH - 9); \
+	    tail = substr(line, RSTART + RLENGTH); count = split(body, parts, ","); body = ""; \
 	    for (i = 1; i <= count; i++) body = body (i > 1 ? "," : "") sprintf("%.5f", parts[i] - 20); \
-	    $$0 = head body "\"" tail; n++ } \
-	  inside && /^    }/ { inside = 0; setup = 0 } \
-	  { print } END { if (n == 0) exit 1 }' \
+	    return head body "\"" tail } \
+	  /pin\("lane_data\[0\]"\)/ { input = 1 } \
+	  input && /timing\(\)/ { setup = 0 } \
+	  input && /timing_type : setup_rising/ { setup = 1 } \
+	  input && setup && /values\("/ { $$0 = lower($$0); inputs++ } \
+	  input && /^    }/ { input = 0; setup = 0 } \
+	  /pin\("rdret_out\[0\]"\)/ { output = 1 } \
+	  output && /cell_(rise|fall)\(/ { delay = 1 } \
+	  output && /_transition\(/ { delay = 0 } \
+	  output && delay && /values\("/ { $$0 = lower($$0); outputs++ } \
+	  output && /^    }/ { output = 0; delay = 0 } \
+	  { print } END { if (inputs == 0 || outputs == 0) exit 1 }' \
 	  $(HANDOFF_TOP)/$(TOP_NAME)_slow.lib > $(CASES_WORK)/handoff_view/$(TOP_NAME)_slow.lib \
-	  || { echo "case compare_boundary: no lane_data[0] setup to lower"; exit 1; }
+	  || { echo "case compare_boundary: no lane_data[0] setup or rdret_out[0] clock-to-output to lower"; exit 1; }
 	$(call expect_failure,compare_boundary,check-handoff-boundary HANDOFF_CHECK_CORNERS=SS HANDOFF_BOUNDARY_VIEW_DIR=$(CASES_WORK)/handoff_view HANDOFF_WORK=$(CASES_WORK)/handoff_boundary)
 	@grep -q '^compare_boundary: lane_data setup_rising lane_clk optimistic' $(CASES_WORK)/compare_boundary.log \
 	  || { echo "case compare_boundary: the lowered lane_data setup was not found optimistic"; exit 1; }
+	@grep -q '^compare_boundary: rdret_out rising_edge core_clk optimistic by [0-9.]* ps (rdret_out\[0\] ' $(CASES_WORK)/compare_boundary.log \
+	  || { echo "case compare_boundary: the lowered rdret_out[0] clock-to-output was not found optimistic"; exit 1; }

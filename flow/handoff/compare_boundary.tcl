@@ -44,7 +44,10 @@ foreach clock [get_clocks -quiet wp_strobe*] {
 # ----------------------------------------------------------------------------
 
 # {pin related type} -> {rise fall}. Setup and hold arcs are scalars.
-# Output arcs are tables against the load, read at the SDC's load.
+# Output arcs are tables against the whole net load. The view gives each
+# output its own wire to the port as pin capacitance, which a timer adds to
+# the load on the pin, so the tables are read at the SDC's load plus that
+# capacitance.
 proc table_value {index values load} {
   set index  [split [string map {" " ""} $index] ,]
   set values [split [string map {" " ""} $values] ,]
@@ -88,23 +91,30 @@ foreach sdc $::env(CHECK_SDC) {
 }
 
 proc port_load {port} {
-  upvar #0 loads loads
-  return [expr {[dict exists $loads $port] ? [dict get $loads $port] : 0.0}]
+  upvar #0 loads loads pin_caps pin_caps
+  set load [expr {[dict exists $loads $port] ? [dict get $loads $port] : 0.0}]
+  return [expr {$load + ([dict exists $pin_caps $port] ? [dict get $pin_caps $port] : 0.0)}]
 }
 
 set file [open $view_lib]
 set lines [split [read $file] "\n"]
 close $file
 
-set arcs    {}
-set pin     ""
-set related ""
-set type    ""
-set group   ""
-set index   ""
+# The capacitance of a bus group follows its last bit's, so each pin keeps
+# the first value after its name.
+set arcs     {}
+set pin_caps {}
+set pin      ""
+set related  ""
+set type     ""
+set group    ""
+set index    ""
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set related ""
+  } elseif {$related eq "" && ![dict exists $pin_caps $pin]
+            && [regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+);} $line -> capacitance]} {
+    dict set pin_caps $pin $capacitance
   } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
   } elseif {[regexp {timing_type\s*:\s*(\S+);} $line -> type]} {
   } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> group]} {
@@ -277,9 +287,14 @@ dict for {key values} $arcs {
   set clock [get_full_name [clock_of $related]]
   set flat  [dict get $outputs $pin]
   set matched 0
+  set missing {}
   foreach side {0 1} {
     set view [lindex $values $side]
-    if {$view eq "" || ![dict exists $flat $clock $type max $side]} {
+    if {$view eq ""} {
+      continue
+    }
+    if {![dict exists $flat $clock $type max $side]} {
+      lappend missing [lindex {rise fall} $side]
       continue
     }
     record $pin $related $type $side [expr {$view * $late_derate}] [dict get $flat $clock $type max $side]
@@ -288,10 +303,13 @@ dict for {key values} $arcs {
       set early_gap [expr {max($early_gap, $view * $early_derate - [dict get $flat $clock $type min $side])}]
     }
   }
+
+  # An output transition that no flat path makes is still timed by a
+  # parent, so it counts as an arc without a flat path.
   if {!$matched && [dict exists $setup_false $pin]} {
     lappend excepted "$pin $related $type"
-  } elseif {!$matched} {
-    lappend unmatched "$pin $related $type"
+  } elseif {[llength $missing] > 0} {
+    lappend unmatched "$pin $related $type [join $missing /]"
   }
 }
 unset_output_delay [all_outputs]

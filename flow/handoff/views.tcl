@@ -102,7 +102,39 @@ sta::set_path_divider /
 # each strobe pin its arc from core_clk.
 delete_generated_clock [get_clocks wp_strobe*]
 
+# The model must be the first timing of the session. After a report, every
+# output table of the slow view came out 15.6 ps later, and with the
+# outputs unloaded instead, the strobe arcs came out at 13 us.
 write_timing_model -library_name ${top}_$kind -cell_name $top $view_dir/${top}_$kind.lib
+
+# ----------------------------------------------------------------------------
+# Strobe edges
+# ----------------------------------------------------------------------------
+
+# The model also gives each strobe pin the edges that its inverting path
+# cannot make, at values that changed from session to session (4.5 ps,
+# 1059 ps and 13 us for one slow arc). A parent would take the strobe's
+# edges from those arcs as well, so each strobe keeps only the launching
+# edge and output transition pairs that a path from core_clk has.
+set strobe_ports [get_ports {wp_strobe[*]}]
+set_output_delay 0 -clock [get_clocks core_clk] $strobe_ports
+set strobe_edges {}
+foreach port $strobe_ports {
+  set name [get_full_name $port]
+  foreach end [find_timing_paths -to $port -path_delay max -group_path_count 16 -endpoint_path_count 16] {
+    if {![$end is_unconstrained]
+        && [regexp {^\S+ \S+ \S+ (\S+) ([v^])} [[[$end path] start_path] tag] -> launch_clock launch]
+        && $launch_clock eq "core_clk"} {
+      dict set strobe_edges $name [dict get {^ rising_edge v falling_edge} $launch] \
+        [dict get {^ rise v fall} [$end end_transition]] 1
+    }
+  }
+  if {![dict exists $strobe_edges $name]} {
+    puts "views FAIL: no path from core_clk to $name"
+    exit 1
+  }
+}
+unset_output_delay $strobe_ports
 
 # ----------------------------------------------------------------------------
 # Derates of the input checks
@@ -113,8 +145,11 @@ write_timing_model -library_name ${top}_$kind -cell_name $top $view_dir/${top}_$
 # derates add to the model's own figure on its paths inside the top (the
 # arrival less the capture latency, plus the check), measured against a
 # port delay without a reference pin, whose latency would be derated as
-# well. The clock of each input is the one that the model relates its
-# checks to.
+# well. Each input is measured against every clock that the model relates
+# its checks to, and each clock's checks are widened by their own amount.
+# The model lists the two clocks of a lane reset in no fixed order, and
+# with only the first one measured, a reset's widening moved by 15 ps from
+# one session to the next.
 #
 # The figure is used rather than the slack because the resets are bounded
 # by a maximum delay that ignores clock latency. Their slack leaves out the
@@ -131,16 +166,28 @@ set input_clocks {}
 set pin ""
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-  } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related] && ![dict exists $input_clocks $pin]} {
-    dict set input_clocks $pin [string map {[ "" ] ""} $related]
+  } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    set clock [string map {[ "" ] ""} $related]
+    if {![dict exists $input_clocks $pin] || $clock ni [dict get $input_clocks $pin]} {
+      dict lappend input_clocks $pin $clock
+    }
   }
 }
 
 set checked {}
-dict for {pin clock} $input_clocks {
+dict for {pin clocks} $input_clocks {
   set port [get_ports $pin]
-  if {[get_property $port direction] eq "input" && [get_clocks -quiet $clock] ne ""} {
-    set_input_delay 0 -clock [get_clocks $clock] $port
+  if {[get_property $port direction] ne "input"} {
+    continue
+  }
+  set add {}
+  foreach clock $clocks {
+    if {[get_clocks -quiet $clock] ne ""} {
+      set_input_delay 0 -clock [get_clocks $clock] {*}$add $port
+      set add -add_delay
+    }
+  }
+  if {$add ne ""} {
     lappend checked $port
   }
 }
@@ -176,24 +223,31 @@ if {[dict size $chan_trees] == 0} {
   exit 1
 }
 
-# {port check side} -> worst figure in ps, and the partition tree behind
-# a worst setup end that is bounded without latency
+# {port clock check side} -> worst figure in ps, and the partition tree
+# behind a worst setup end that is bounded without latency
 proc input_figures {ports} {
   upvar #0 input_clocks input_clocks
   set found {}
   foreach port $ports {
     set name [get_full_name $port]
-    set clock [dict get $input_clocks $name]
     set endpoints [get_fanout -from $port -endpoints_only -flat]
     if {[llength $endpoints] == 0} {
       continue
     }
+
+    # A lane reset has a port delay from each of its two clocks, and the
+    # partition pin behind it checks it against both, so each end needs
+    # four paths. With two, its core_clk check was missed.
+    set count [expr {2 * [llength [dict get $input_clocks $name]] ** 2}]
     foreach edge {rise fall} side {0 1} {
       set ends [find_timing_paths -${edge}_from $port -to $endpoints -path_delay min_max \
-                  -group_path_count [expr {2 * [llength $endpoints] + 10}] -endpoint_path_count 2]
+                  -group_path_count [expr {$count * [llength $endpoints] + 10}] -endpoint_path_count $count]
       foreach end $ends {
-        if {[$end is_unconstrained] || [$end target_clk] eq "NULL"
-            || [get_full_name [$end target_clk]] ne $clock} {
+        if {[$end is_unconstrained] || [$end target_clk] eq "NULL"} {
+          continue
+        }
+        set clock [get_full_name [$end target_clk]]
+        if {$clock ni [dict get $input_clocks $name]} {
           continue
         }
         set arrival [expr {1e12 * [$end data_arrival_time]}]
@@ -206,14 +260,15 @@ proc input_figures {ports} {
           set check hold_rising
           set value [expr {$latency - $arrival + $margin}]
         }
-        if {![dict exists $found $name $check $side] || $value > [lindex [dict get $found $name $check $side] 0]} {
+        if {![dict exists $found $name $clock $check $side]
+            || $value > [lindex [dict get $found $name $clock $check $side] 0]} {
           set tree ""
           set cell [get_cells -quiet -of_objects [[$end path] pin]]
           if {$check eq "setup_rising" && [$end is_path_delay] && $cell ne ""
               && [get_property $cell ref_name] eq "wds_chan"} {
             set tree [get_property [[$end target_clk_path] pin] lib_pin_name]
           }
-          dict set found $name $check $side [list $value $tree]
+          dict set found $name $clock $check $side [list $value $tree]
         }
       }
     }
@@ -226,39 +281,60 @@ set nominal [input_figures $checked]
 
 set widen {}
 set trees 0
-dict for {name checks} $derated {
-  dict for {check sides} $checks {
-    set amount 0.0
-    dict for {side entry} $sides {
-      lassign $entry value tree
-      if {![dict exists $nominal $name $check $side]} {
-        continue
+dict for {name clocks} $derated {
+  dict for {clock checks} $clocks {
+    dict for {check sides} $checks {
+      set amount 0.0
+      dict for {side entry} $sides {
+        lassign $entry value tree
+        if {![dict exists $nominal $name $clock $check $side]} {
+          continue
+        }
+        set added [expr {$value - [lindex [dict get $nominal $name $clock $check $side] 0]}]
+        if {$tree ne "" && [dict exists $chan_trees $tree]} {
+          set added [expr {$added + (1.0 - $early_derate) * [dict get $chan_trees $tree]}]
+          incr trees
+        }
+        set amount [expr {max($amount, $added)}]
       }
-      set added [expr {$value - [lindex [dict get $nominal $name $check $side] 0]}]
-      if {$tree ne "" && [dict exists $chan_trees $tree]} {
-        set added [expr {$added + (1.0 - $early_derate) * [dict get $chan_trees $tree]}]
-        incr trees
-      }
-      set amount [expr {max($amount, $added)}]
+      dict set widen $name $clock $check $amount
     }
-    dict set widen $name $check $amount
   }
 }
 puts "views: $trees reset checks widened for the partition's tree"
 
-set out   {}
-set pin   ""
-set check ""
-set table ""
-set count 0
+set out     {}
+set pin     ""
+set clock   ""
+set check   ""
+set table   ""
+set count   0
+set skip    ""
+set dropped 0
 foreach line $lines {
+  if {$skip ne ""} {
+    if {[regexp "^$skip\\\}" $line]} {
+      set skip ""
+    }
+    continue
+  }
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set clock ""
     set check ""
+  } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    set clock [string map {[ "" ] ""} $related]
   } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> check]} {
-  } elseif {[regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table]} {
+  } elseif {[regexp {^(\s*)(\w+)\(\w+\)\s*\{} $line -> indent table]} {
+    set transitions {cell_rise rise rise_transition rise cell_fall fall fall_transition fall}
+    if {[dict exists $strobe_edges $pin] && [dict exists $transitions $table]
+        && ![dict exists $strobe_edges $pin $check [dict get $transitions $table]]} {
+      set skip $indent
+      incr dropped
+      continue
+    }
   } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]
-            && [string match *_constraint $table] && [dict exists $widen $pin $check]} {
-    set amount [dict get $widen $pin $check]
+            && [string match *_constraint $table] && [dict exists $widen $pin $clock $check]} {
+    set amount [dict get $widen $pin $clock $check]
     set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $amount}]}] ,]
     set line "$head$numbers$tail"
     incr count
@@ -266,11 +342,14 @@ foreach line $lines {
   lappend out $line
 }
 set largest {setup_rising 0.0 hold_rising 0.0}
-dict for {name amounts} $widen {
-  dict for {check amount} $amounts {
-    dict set largest $check [expr {max([dict get $largest $check], $amount)}]
+dict for {name clocks} $widen {
+  dict for {clock amounts} $clocks {
+    dict for {check amount} $amounts {
+      dict set largest $check [expr {max([dict get $largest $check], $amount)}]
+    }
   }
 }
+puts "views: $dropped strobe tables without a path dropped"
 puts [format "views: %d constraint tables of %d inputs widened, by up to %.1f ps for setup and %.1f ps for hold" \
         $count [dict size $widen] [dict get $largest setup_rising] [dict get $largest hold_rising]]
 set text [join $out "\n"]
