@@ -111,11 +111,13 @@ top-eco:
 # times. $(1) variant, $(2) the variant it starts from, $(3) the round's
 # fragments that remove cells, run ahead of pin access, $(4) its other
 # fragments, run after the slew repair, $(5) 1 to add the north supply
-# straps after routing.
+# straps after routing, $(6) further settings of the round. A round routes
+# on $(1)_ROUTE_THREADS threads, and repeats exactly only at that count.
 define eco_round
 $(1)_RESULTS := $$(TOP_WORK)/results/asap7/$$(TOP_NAME)/$(1)
 $(1)_LOGS    := $$(TOP_WORK)/logs/asap7/$$(TOP_NAME)/$(1)
-$(1)_ORFS     = $$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_EARLY_FRAGMENTS="$(3)" ECO_FRAGMENTS="$(4)" ECO_GRID=$(5)
+$(1)_ORFS     = $$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_EARLY_FRAGMENTS="$(3)" ECO_FRAGMENTS="$(4)" ECO_GRID=$(5) $(6)
+$(1)_ROUTE_THREADS ?= $$(TOP_ECO_ROUTE_THREADS)
 
 top-$(1)-repair:
 	rm -rf $$($(1)_RESULTS)
@@ -132,7 +134,7 @@ top-$(1)-route:
 	cp $$(TOP_ECO_PINS) $$($(1)_RESULTS)/eco_pins.txt
 	$$($(1)_ORFS) RUN_LOG_NAME_STEM=6_0_eco_clear ECO_PHASE=clear RUN_SCRIPT=$$(TOP_ROUND_SCRIPT) run
 	@for attempt in 1 2 3 4; do \
-	  $$($(1)_ORFS) NUM_CORES=$$(TOP_ECO_ROUTE_THREADS) RUN_LOG_NAME_STEM=6_0_eco_route ECO_PHASE=route \
+	  $$($(1)_ORFS) NUM_CORES=$$($(1)_ROUTE_THREADS) RUN_LOG_NAME_STEM=6_0_eco_route ECO_PHASE=route \
 	    RUN_SCRIPT=$$(TOP_ROUND_SCRIPT) run; \
 	  test -s $$($(1)_RESULTS)/6_1_fill.odb && break; \
 	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
@@ -166,13 +168,28 @@ TOP_ECO_PINS      := flow/sheepshead_wds/eco_pins.txt
 # straps.
 $(eval $(call eco_round,eco2,eco,port_stage.tcl,eco_boundary.tcl eco_slew.tcl,1))
 
-TOP_FINAL_VARIANT := eco2
+# Round 3 repairs on round 2's wires with new nets estimated, and skips the
+# resizer's slew repair, whose own nets broke the limit in round 2. Long
+# wires over the bound get a repeater halfway. The clock window is taken
+# to 93 ps, late leaf buffers move one level up, clock leaves are split
+# from 62 ps at SS (60 ps at TT) with far groups buffered halfway, and
+# shift ends from an input port allow for flat timing's earlier tester
+# reference (70.7 ps at SS and 41.7 ps at FF, flat against sign-off in run
+# top_eco_2). Hold ends left by the repair get a cell each.
+TOP_ECO3_SETTINGS := ECO_ESTIMATE_NEW=1 ECO_SKIP_DESIGN_REPAIR=1 ECO_SKEW_GOAL=93 ECO_CLOCK_SLEW=62 \
+                     ECO_LEAF_RETAP=1 ECO_LEAF_REACH=40 ECO_TESTER_OFFSET="slow 70.7 fast 41.7" \
+                     ECO_LATE_FRAGMENTS=eco_hold_left.tcl
+eco3_ROUTE_THREADS := 12
+$(eval $(call eco_round,eco3,eco2,,eco_wire.tcl eco_slew.tcl,0,$(TOP_ECO3_SETTINGS)))
+
+TOP_FINAL_VARIANT := eco3
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
 
 top-final:
 	$(MAKE) top-routed
 	$(MAKE) top-eco
 	$(MAKE) top-eco2
+	$(MAKE) top-eco3
 
 # ----------------------------------------------------------------------------
 # Reports and checks

@@ -13,12 +13,12 @@ patience = 3
 # Build outputs
 # ----------------------------------------------------------------------------
 
-# The final database is the second post-route repair's (variant eco2),
-# made from the first repair's (eco) and the routed one (base), which also
-# holds the synthesized netlist.
+# The final database is the third post-route repair's (variant eco3), made
+# from the second (eco2), the first (eco) and the routed one (base), which
+# also holds the synthesized netlist.
 [vars]
 flow    = "build/sheepshead_wds/results/asap7/sheepshead_wds"
-variant = "eco2"
+variant = "eco3"
 views   = "build/wds_chan/views"
 chan    = "build/wds_chan/results/asap7/wds_chan/base"
 stage   = "6_final"

@@ -58,18 +58,39 @@ if {$phase eq "shift"} {
   write_spef $spef
   read_spef $spef
 
+  # ECO_TESTER_OFFSET gives, for each corner, how much earlier flat timing
+  # places the tester's reference than this session does. Both take the
+  # mean arrival of the scan clock, but flat timing counts the partitions'
+  # registers in it. Ends launched from an input port lose that much slack.
+  set tester_offset {}
+  if {[info exists ::env(ECO_TESTER_OFFSET)]} {
+    set tester_offset $::env(ECO_TESTER_OFFSET)
+  }
+
   # One line for each endpoint and corner: corner, endpoint, whether it is
   # a port, slack in ps, the pin that launches it (a register's output, a
   # partition's output or a port) and the clock pin that captures it
+  set listed [expr {$shift_margin + $shift_window}]
+  dict for {corner offset} $tester_offset {
+    set listed [expr {max($listed, $shift_margin + $shift_window + $offset)}]
+  }
+
   set file [open $misses w]
   set count 0
   foreach corner $::env(CORNERS) {
     foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                   -endpoint_path_count 1 -slack_max [expr {$shift_margin + $shift_window}]] {
+                   -endpoint_path_count 1 -slack_max $listed] {
       set pin [$end pin]
       set name [get_full_name $pin]
       set slack [expr {[$end slack] * 1e12}]
-      set start [get_full_name [get_property $end startpoint]]
+      set start_pin [get_property $end startpoint]
+      set start [get_full_name $start_pin]
+      if {[dict exists $tester_offset $corner] && [$start_pin is_top_level_port]} {
+        set slack [expr {$slack - [dict get $tester_offset $corner]}]
+      }
+      if {$slack > $shift_margin + $shift_window} {
+        continue
+      }
       # An output port has no capturing pin, and the property then names an
       # unrelated register.
       set capture [get_property $end endpoint_clock_pin]

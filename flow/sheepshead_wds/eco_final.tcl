@@ -163,6 +163,7 @@ set_propagated_clock [all_clocks]
 if {![file exists $spef]} {
   utl::error FLW 62 "ECO: $spef is missing; run the shift phase first"
 }
+
 read_spef $spef
 report_state "before repair"
 
@@ -259,9 +260,11 @@ foreach name {clock_partition_root clock_partition_east clock_partition_west} {
   if {$inst eq "NULL"} {
     utl::error FLW 68 "ECO: $name of the partitions' clock branch is not in the database"
   }
-  $inst setDoNotTouch 0
-  replace_cell [get_cells $name] $branch_cell
-  $inst setDoNotTouch 1
+  if {[[$inst getMaster] getName] ne $branch_cell} {
+    $inst setDoNotTouch 0
+    replace_cell [get_cells $name] $branch_cell
+    $inst setDoNotTouch 1
+  }
 }
 set partition_pins {}
 foreach pin [get_pins u_chan*/core_clk] {
@@ -290,6 +293,30 @@ remove_fillers
 pin_access
 global_route -start_incremental
 
+# A net that the repair adds has no extracted parasitics, and in run
+# top_eco_2 the hold and slew repairs took such nets as bare pins. With
+# ECO_ESTIMATE_NEW, every net is estimated from its global route and the
+# extraction is read again over it, so that new and changed nets carry an
+# estimate. An estimate from placement here stopped the first edit with
+# EST-0104 once incremental routing had begun.
+# The resizer then legalizes each new cell as it is added, which needs the
+# placer's grid. Every cell is locked while the placer builds it.
+if {[info exists ::env(ECO_ESTIMATE_NEW)] && $::env(ECO_ESTIMATE_NEW)} {
+  estimate_parasitics -global_routing
+  read_spef $spef
+  set unlocked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unlocked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unlocked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Core clock: early top registers
 # ----------------------------------------------------------------------------
@@ -302,7 +329,7 @@ global_route -start_incremental
 # each port's strobe is balanced against them.
 set late_derate         1.05
 set partition_insertion 292.5
-set skew_goal           90.0
+set skew_goal           [expr {[info exists ::env(ECO_SKEW_GOAL)] ? $::env(ECO_SKEW_GOAL) : 90.0}]
 set stage_ps            18.0
 
 proc top_register_pins {} {
@@ -327,6 +354,57 @@ proc partition_high {} {
     set high [expr {max($high, [get_property $pin arrival_max_rise])}]
   }
   return [expr {$high + $::late_derate * $::partition_insertion}]
+}
+
+# ----------------------------------------------------------------------------
+# Core clock: late leaf buffers
+# ----------------------------------------------------------------------------
+
+# A clock leaf buffer of an earlier round that serves registers far from
+# their tree sits at the end of a long wire, and in run top_eco_2 its two
+# write-address registers closed the core window at 547.1 ps. With
+# ECO_LEAF_RETAP, such a buffer past the partitions' latest register takes
+# its clock from one level higher, through a repeater halfway along.
+if {[info exists ::env(ECO_LEAF_RETAP)] && $::env(ECO_LEAF_RETAP)} {
+  set limit [partition_high]
+  set retapped 0
+  foreach leaf [get_cells -quiet eco_leaf*] {
+    set output [get_pins -of_objects $leaf -filter "direction == output"]
+    set input  [get_pins -of_objects $leaf -filter "direction == input"]
+    set late 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {[get_property $pin arrival_max_rise] > $limit} {
+        set late 1
+      }
+    }
+    if {!$late} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    set feed   [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $feed] != 1} {
+      utl::warn FLW 97 "ECO: [get_full_name $leaf] has no single-input driver and keeps its clock"
+      continue
+    }
+    set parent [get_nets -of_objects $feed]
+    set source [get_pins -of_objects $parent -filter "direction == output"]
+    lassign [location_of $source] source_x source_y
+    lassign [location_of $input] leaf_x leaf_y
+    insert_buffer -buffer_cell $stage_cell -load_pins $input \
+      -location [list [expr {($source_x + $leaf_x) / 2}] [expr {($source_y + $leaf_y) / 2}]] \
+      -buffer_name eco_retap -net_name eco_retap_net
+    set repeater [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    set repeater_input [get_pins -of_objects [get_cells -of_objects $repeater] -filter "direction == input"]
+    set old_net [get_nets -of_objects $repeater_input]
+    set iterm [sta::sta_to_db_pin $repeater_input]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $parent]
+    est::estimate_parasitic_net $parent
+    est::estimate_parasitic_net $old_net
+    incr retapped
+    utl::info FLW 98 [format "ECO: %s moved to %s through a repeater" [get_full_name $leaf] [get_full_name $parent]]
+  }
+  utl::info FLW 99 "ECO: $retapped late clock leaf buffers moved one level up"
 }
 
 set sinks [top_register_pins]
@@ -426,7 +504,7 @@ utl::info FLW 71 [format "ECO: %d clock stages added, earliest top register now 
 # TT, all on write-address leaves of the end stages whose far pins hang on
 # long wires. On any clock leaf with a pin over the bound at SS, each group
 # of pins in a 20 um tile away from the driver gets its own buffer.
-set slow_slew 80.0
+set slow_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 80.0}]
 set tile      [expr {20 * $::micron}]
 
 set leaves {}
@@ -468,8 +546,16 @@ if {[info exists slow_leaves]} {
       }
       set x [expr {$sum_x / [llength $members]}]
       set y [expr {$sum_y / [llength $members]}]
-      if {abs($x - $driver_x) + abs($y - $driver_y) < 15 * $::micron} {
+      set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$reach < 15 * $::micron} {
         continue
+      }
+      # With ECO_LEAF_REACH, a group farther than that many um from its
+      # driver takes its buffer halfway along, so that neither half of the
+      # wire is long.
+      if {[info exists ::env(ECO_LEAF_REACH)] && $reach > $::env(ECO_LEAF_REACH) * $::micron} {
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
       }
       incr split [try_buffer $stage_cell $pins \
         [list [expr {$x / $::micron}] [expr {$y / $::micron}]] eco_leaf]
@@ -521,8 +607,18 @@ dict for {key count} $needed {
       if {[llength $net] != 1} {
         utl::error FLW 65 "ECO: no single net found at port $name"
       }
-      insert_buffer -buffer_cell $delay_cell -net $net \
-        -location [list $x $y] -buffer_name eco_shift_delay -net_name eco_shift_delay_net
+      # The write ports' outputs are balanced against their strobe in
+      # functional mode, so none takes a delay cell for shift. A port whose
+      # net refuses a buffer is named and left.
+      if {[string match wp_* $name]} {
+        utl::warn FLW 100 "ECO: shift end $name is a write-port output and takes no delay cell"
+        break
+      }
+      if {[catch {insert_buffer -buffer_cell $delay_cell -net $net -location [list $x $y] \
+                    -buffer_name eco_shift_delay -net_name eco_shift_delay_net} message]} {
+        utl::warn FLW 101 "ECO: no delay cell at port $name: $message"
+        break
+      }
       incr added
     } else {
       set pin [get_pins $name]
@@ -540,7 +636,13 @@ utl::info FLW 63 "ECO: [dict size $needed] shift-mode hold ends took $added dela
 # ----------------------------------------------------------------------------
 
 report_state "after the clock moves"
-repair_design -slew_margin 15 -cap_margin 10 -verbose
+
+# In run top_eco_2 the slew repair saw its own new nets without wires, and
+# drove 100 um nets with BUFx2 cells that broke the limit once routed. With
+# ECO_SKIP_DESIGN_REPAIR, the round's fragments mend the listed slews.
+if {![info exists ::env(ECO_SKIP_DESIGN_REPAIR)] || !$::env(ECO_SKIP_DESIGN_REPAIR)} {
+  repair_design -slew_margin 15 -cap_margin 10 -verbose
+}
 
 # ECO_FRAGMENTS names further edits of one round, sourced in order from
 # this folder between the slew repair and the timing repair.
@@ -552,6 +654,13 @@ if {[info exists ::env(ECO_FRAGMENTS)]} {
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# ECO_LATE_FRAGMENTS names edits that follow the timing repair.
+if {[info exists ::env(ECO_LATE_FRAGMENTS)]} {
+  foreach fragment $::env(ECO_LATE_FRAGMENTS) {
+    source [file join [file dirname [info script]] $fragment]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
