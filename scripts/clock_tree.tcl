@@ -10,7 +10,6 @@ set limits {
   core_clk   {595 100}
   lane_clk*  {350  80}
 }
-set macros {fakeregfile_*}
 
 # The limits are figures of the tree itself, so latencies are taken with
 # the corner's own delays and no derate.
@@ -20,21 +19,19 @@ unset_timing_derate
 # Latency of every register clock pin
 # ----------------------------------------------------------------------------
 
+# The SRAMs' clock pins count in the skew like any register's, and are
+# listed as a group of their own.
 proc latencies {clock} {
-  global macros
   set edge  [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
   set found {}
   foreach pin [get_pins -quiet [all_registers -rise_clock $clock -clock_pins]] {
     set name     [get_property $pin full_name]
     set cell     [get_property [get_cells -of_objects $pin] ref_name]
-    if {[lsearch -glob $macros $cell] >= 0} {
-      continue
-    }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       continue
     }
-    set group top
+    set group [expr {[string match fakeregfile_* $cell] ? "sram" : "top"}]
     regexp {^(u_chan\d+)/} $name -> group
     dict lappend found $group [expr {$arrival - $edge}]
   }
