@@ -203,13 +203,13 @@ hold on every clock.
      - Source
      - Frequency
      - Insertion, skew
-     - Measured, run top_eco_1
+     - Measured, run top_eco_3
    * - ``core_clk``
      - base-die PLL
      - 1.0625 GHz
      - 595 ps, 100 ps
-     - at SS 414.6 to 539.6 ps, skew 125.0 ps (open), at FF 257.9 to
-       342.9 ps, skew 85.0 ps
+     - at SS 421.5 to 530.5 ps, skew 109.0 ps (open), at FF 266.5 to
+       345.6 ps, skew 79.1 ps
    * - ``lane_clk[i]``
      - forwarded with host lane i, any phase
      - 1.0625 GHz
@@ -454,7 +454,7 @@ whenever ``core_clk`` runs, and ``wp_valid`` marks the half beats.
 The spread is taken within one delay analysis at a time, over the late
 arrivals against the late strobe edge and over the early arrivals against
 the early strobe edge, and the larger counts (Sheepshead-WDS
-Specification, section 9.2). The routed top of run top_eco_2 gives the
+Specification, section 9.2). The routed top of run top_eco_3 gives the
 figures below (``make check-port-window``, all 16 ports), with the
 balanced output stage (``INVx2`` and ``BUFx4`` on every data and check
 pin).
@@ -462,9 +462,9 @@ pin).
 =============================  ==================  ==================
 Item                           SS                  FF
 =============================  ==================  ==================
-Setup margin, worst pin        62.7 ps (port 9)    62.6 ps (port 9)
-Hold margin, worst pin         24.7 ps (port 10)   93.0 ps (port 10)
-Spread of 73 pins              13.2 to 32.6 ps     7.4 to 19.9 ps
+Setup margin, worst pin        59.1 ps (port 9)    60.6 ps (port 9)
+Hold margin, worst pin         26.8 ps (port 10)   93.4 ps (port 2)
+Spread of 73 pins              10.5 to 32.7 ps     6.4 to 19.9 ps
 Rise to fall, worst pin        1.1 to 4.6 ps       0.6 to 0.7 ps
 =============================  ==================  ==================
 
@@ -798,7 +798,7 @@ every other cell. The figures below rest on it and are estimates:
 15 Open items
 =============
 
-The items below were open at hand-off, as of run top_eco_2. Those that
+The items below were open at hand-off, as of run top_eco_3. Those that
 sign-off or the project's own checks measure stand in the top's pending
 list with their figures.
 
@@ -809,20 +809,15 @@ list with their figures.
    * - Item
      - State
    * - Hold
-     - Setup is met in both modes at every corner. Hold misses by 3.0 ps
-       at SS (``cmd_tag[1]``) and by 7.7 ps at FF on 6 write-address scan
-       inputs of ``u_stage0``, in both modes. Flat timing also shows
-       24.1 ps at FF in shift mode from ``scan_in[30]``.
-   * - Slew
-     - 6 pins over the 320 ps limit at SS, worst 429 ps on a long
-       ring-node net. 3 core clock pins over 60 ps at TT, worst 77.2 ps.
+     - Setup is met in both modes at every corner, and hold at TT and FF.
+       Hold misses by 0.9 ps at SS on one input, ``cmd_tag[1]``. Flat
+       timing also shows 7.6 ps at FF in shift mode from ``scan_in[30]``.
    * - Core clock skew
-     - 125.7 ps at SS through the hierarchy against 100 ps, met at FF
-       (92.8 ps)
-   * - Top view against flat timing
-     - The top's Liberty view reads the clock-to-output of the write
-       ports and the pass-through outputs up to 10.4 ps early at SS
-       (section 13.1)
+     - 109.0 ps at SS through the hierarchy against 100 ps, met at FF
+       (79.1 ps). The SRAMs' clock pins come first (section 7).
+   * - Lane-input hold of the top's view
+     - Up to 16.9 ps pessimistic against flat timing at SS, from the
+       partition's view (section 13.3)
    * - Rate at a 128-cycle lag
      - About 85% of full rate at WL = 8 (1,693 bursts per 1,000 cycles),
        against full rate in the requirements (Sheepshead-WDS

@@ -403,27 +403,28 @@ at SS (run top_route_2).
 4.6 Clock trees as built
 ------------------------
 
-In run top_eco_1 the repair added 29 clock buffer stages on top leaves and
-13 ring-clock buffers. ``make check-clock-tree`` on the sign-off extraction
-of that run gives the arrivals below, in ps from the clock pin to the
-register clock pins.
+After routing, three repair rounds moved the core tree on the extracted
+wires. The last (run top_eco_3) lifted 46 early leaves and moved the two
+leaf buffers that served far write-address registers one level up, each
+through a repeater halfway along. ``make check-clock-tree`` on the sign-off
+extraction of that run gives the arrivals below, in ps from the clock pin
+to the register clock pins.
 
 ==========================  ===========================  ===========================
 Clock, registers            SS                           FF
 ==========================  ===========================  ===========================
-core_clk, top               414.6 to 499.4               257.9 to 339.7
-core_clk, partitions        459.7 to 539.6               281.7 to 342.9
-core_clk, whole hierarchy   skew 125.0                   skew 85.0
+core_clk, SRAMs             421.5 to 498.0               271.3 to 342.4
+core_clk, top               437.0 to 519.4               266.5 to 327.8
+core_clk, partitions        443.5 to 530.5               278.7 to 345.6
+core_clk, whole hierarchy   skew 109.0                   skew 79.1
 lane_clk0 to lane_clk7      179.9 to 197.8, skew 18.0    99.1 to 113.8, skew 14.6
 ==========================  ===========================  ===========================
 
 The core insertion meets 595 ps at both corners, and the skew misses 100 ps
-at SS. The partitions' registers are the latest, because their branch came
-only 11 ps earlier after routing. That branch needs its root buffer nearer
-the feed net's driver, or a stronger one. The ring clock's 44 clock pins
-over the 60 ps slew limit at TT in run top_route_2 are within it, and 22
-core clock pins are over it (worst 123.3 ps). The strobes as built are
-given in section 9.2.
+at SS. The SRAMs' clock pins come first, 15.5 ps ahead of the earliest
+register, since the repair lifts registers only. Without them the window
+is 93.5 ps. Every core and ring clock pin is within the 60 ps slew limit
+at TT (worst 50.9 ps). The strobes as built are given in section 9.2.
 
 5 Flow control and rates
 ========================

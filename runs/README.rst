@@ -122,3 +122,12 @@ own cells, without the partitions and SRAMs.
      - not recorded
      - 0
      - 5,481.4
+   * - top_eco_3
+     - top
+     - third post-route repair, sign-off
+     - +37.0 (met)
+     - 0
+     - -0.9 at SS, +5.9 at FF, +7.9 in shift
+     - not recorded
+     - 0
+     - 5,510.8

@@ -18,28 +18,32 @@ ASAP7 as eight hardened channel partitions (`wds_chan`) under the top
 
 ![Top level after routing: eight partitions along the south edge, the crossbar band above them, three SRAMs above each partition and the write-port clusters at the north edge](runs/layout_top.png)
 
-The picture is the final top of run top_eco_2, made by `make layout-picture`.
+The picture is the final top of run top_eco_3, made by `make layout-picture`.
 
 **Status: not signed off.** The partition passes its whole sign-off run
 (SIGNOFF PASS, recorded against the revised limits). The top is routed to
-GDS and repaired twice after routing (runs top_eco_1 and top_eco_2). Its
-whole sign-off run of run top_eco_2 meets setup in every mode and corner,
-passes DRC, LVS, equivalence, the gate-level simulation, the crossings and
-the IR drop, and misses hold by up to 7.7 ps on 7 endpoints, slew on 6
-pins and clock-pin slew on 3 pins, listed below and in `signoff/pending`.
-The core skew through the hierarchy misses at SS. The RTL is frozen
-(section below).
+GDS and repaired three times after routing (runs top_eco_1 to top_eco_3).
+Its whole sign-off run of run top_eco_3 passes every check but one: hold
+misses by 0.9 ps at SS on one input endpoint (`cmd_tag[1]`). Setup, hold at
+TT and FF, slew, clock-pin slew, DRC, LVS, equivalence, the gate-level
+simulation, the crossings and the IR drop pass. Of the project's own
+checks, the core skew through the hierarchy misses at SS (109.0 ps against
+100 ps) and flat timing misses shift-mode hold at FF by 7.6 ps on one input
+path. The RTL is frozen (section below).
 
 ## Targets and measured results
 
-The top's figures below come from the whole sign-off run of run top_eco_2
-(SIGNOFF FAIL only because the pending list still held the IR row, under
-which the run found nothing to fail; the row is now removed) and the own
-checks on its netlist and parasitics. Its databases were made by the
-scripts of commit 8170aca, and the figures were entered in the commit
-that adds them (see `git log runs/top_eco_2.rst`). The partition's come
-from its whole sign-off run against the revised limits (`runs/signoff.csv`).
-Each row names the run that gave it, recorded under `runs/`.
+The top's figures below come from the whole sign-off run of run top_eco_3
+and the own checks on its netlist and parasitics. Its databases were made
+by the scripts of commit 063be33 on the databases of run top_eco_2, and
+the figures were entered in the commit that adds `runs/top_eco_3.rst`.
+The run's verdict was SIGNOFF FAIL only because the pending list still
+held the rows of electrical and clocks, under which it found nothing to
+fail; with the rows removed, `signoff run --only electrical,clocks,slack`
+on the same database passes electrical and clocks and leaves slack open.
+The partition's figures come from its whole sign-off run against the
+revised limits (`runs/signoff.csv`). Each row names the run that gave it,
+recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,22 +60,22 @@ Each row names the run that gave it, recorded under `runs/`.
 | Partition cells | about 20,000 (limit 40,000) | 17,504 placed | chan_route_2 |
 | Partition start utilization | 58% | 58.2% | chan_route_2, `make check-util-channels` |
 | Channels between partitions | 12 um or less | 11.84 um | top_route_2 |
-| Die outline | 416 x 260 um, 108,160 um2 | 416 x 260 um, held by the die-area goal and the floorplan check | top_eco_2, `make top-check` |
-| Lane clock insertion and skew from the top's pins | 350 ps, 80 ps | 197.8 ps and 18.0 ps at SS, 113.8 ps and 14.6 ps at FF, every lane | top_eco_2, `make check-lane-clock` |
-| Top setup, sign-off extraction | not negative | met in both modes at SS, TT and FF | top_eco_2 |
-| Top hold, sign-off extraction | not negative | -3.0 ps at SS (1 endpoint), -7.7 ps at FF (6 endpoints) in both modes | top_eco_2 |
-| Slew | 320 ps | 6 pins over at SS, worst 429 ps (55 in top_eco_1) | top_eco_2 |
-| Clock-pin slew at TT | 60 ps | 3 core-clock pins over, worst 77.2 ps (22 in top_eco_1) | top_eco_2 |
-| Top IR drop | 2.25% | 1.67% VDD, 2.01% VSS | top_eco_2 |
-| IR drop of both levels per rail | 3% | 1.99% VDD, 2.30% VSS | chan_route_2, top_eco_2, `make check-ir-sum` |
-| Core insertion and skew through the hierarchy | 595 ps, 100 ps | 547.1 ps and 125.7 ps at SS, 355.3 ps and 92.8 ps at FF | top_eco_2, `make check-clock-tree` |
-| Flat timing across the hierarchy | not negative | setup met at SS and FF; hold -7.7 ps at FF, -24.1 ps in shift at FF | top_eco_2, `make check-flat-timing` |
-| Write-port window at SS and FF | 350 ps before, 300 ps after | met, at least 62.7 ps of setup and 24.7 ps of hold margin | top_eco_2, `make check-port-window` |
-| Spread of 73 data pins per write port | 60 ps or less | 13.2 to 32.6 ps at SS, 7.4 to 19.9 ps at FF; worst pin rise-to-fall 4.6 ps | top_eco_2, `make check-port-window` |
+| Die outline | 416 x 260 um, 108,160 um2 | 416 x 260 um, held by the die-area goal and the floorplan check | top_eco_3, `make top-check` |
+| Lane clock insertion and skew from the top's pins | 350 ps, 80 ps | 197.8 ps and 18.0 ps at SS, 113.8 ps and 14.6 ps at FF, every lane | top_eco_3, `make check-lane-clock` |
+| Top setup, sign-off extraction | not negative | met in both modes at SS, TT and FF, worst +37.0 ps | top_eco_3 |
+| Top hold, sign-off extraction | not negative | -0.9 ps at SS on 1 endpoint (`cmd_tag[1]`); met at TT and FF in both modes, and at SS in shift | top_eco_3 |
+| Slew | 320 ps | met at SS, TT and FF (6 pins over in top_eco_2) | top_eco_3 |
+| Clock-pin slew at TT | 60 ps | met, worst 50.9 ps (3 pins over in top_eco_2) | top_eco_3 |
+| Top IR drop | 2.25% | 1.67% VDD, 2.01% VSS | top_eco_3 |
+| IR drop of both levels per rail | 3% | 1.99% VDD, 2.30% VSS | chan_route_2, top_eco_3, `make check-ir-sum` |
+| Core insertion and skew through the hierarchy | 595 ps, 100 ps | 530.5 ps and 109.0 ps at SS (93.5 ps without the SRAMs' clock pins), 345.6 ps and 79.1 ps at FF | top_eco_3, `make check-clock-tree` |
+| Flat timing across the hierarchy | not negative | met in functional mode at SS and FF and in shift mode at SS; shift hold -7.6 ps at FF from `scan_in[30]` | top_eco_3, `make check-flat-timing` |
+| Write-port window at SS and FF | 350 ps before, 300 ps after | met, at least 59.1 ps of setup and 26.8 ps of hold margin | top_eco_3, `make check-port-window` |
+| Spread of 73 data pins per write port | 60 ps or less | 10.5 to 32.7 ps at SS, 6.4 to 19.9 ps at FF; worst pin rise-to-fall 4.6 ps | top_eco_3, `make check-port-window` |
 | Interfaces with the neighbours' black boxes | met | met at SS and FF: TSV window at least 62.6 ps setup and 24.7 ps hold, lane inputs 64.5 ps hold, credit 51.9 ps hold, no joined pin unconstrained | top_eco_2, `make integration-timing` |
 | Scan shift through every chain | every chain shifts | 32 chains pass on the final top, 3 on the partition | top_eco_2, `make check-scan-shift` |
-| SLVT share | 32% of cells or less | 14.5% partition, 12.8% top, 14.1% of the whole | chan_route_2, top_eco_2, `make check-slvt-share` |
-| Top sign-off | SIGNOFF PASS | not passed; misses in electrical, slack and clocks | top_eco_2 |
+| SLVT share | 32% of cells or less | 14.5% partition, 12.7% top, 14.1% of the whole | chan_route_2, top_eco_3, `make check-slvt-share` |
+| Top sign-off | SIGNOFF PASS | not passed; hold misses by 0.9 ps at SS on one endpoint | top_eco_3 |
 
 The write-port spread is taken within one delay analysis, both edges
 pooled (Sheepshead-WDS Specification, section 9.2). Run top_eco_1's
@@ -104,8 +108,9 @@ and the self-checking testbench; the full-size RTL of both levels, frozen;
 the constraints of both levels in both modes, with a proof behind the
 shift-mode false paths; the partition through routing to GDS with its
 views and a whole sign-off run that passes against the revised limits;
-the top routed to GDS and repaired twice after routing, with a whole
-sign-off run; the top's IR drop (1.67% and 2.01% against 2.25%, after one
+the top routed to GDS and repaired three times after routing, with a
+whole sign-off run whose slew, clock-pin slew and FF hold now pass; the
+top's IR drop (1.67% and 2.01% against 2.25%, after one
 M6 strap per rail over the northmost rows); the write-port window and
 spread (a balanced output stage); flat setup at u_chan7's crossbar request
 (partition views written for the top's clock slews, and a crossbar fix);
@@ -115,22 +120,24 @@ each seen to fail on a bad input; CI on a clean checkout.
 
 Open, with its figure in `signoff/pending`:
 
-- The top's hold, by 3.0 ps at SS and 7.7 ps at FF on 7 endpoints, and
-  slew on 6 pins (worst 429 ps on a long ring-node net) and clock-pin
-  slew on 3 pins at TT (worst 77.2 ps). The clock-leaf buffers that cured
-  19 of 22 clock-pin slews were added in the same repair as the hold
-  repair, before their nets had parasitics.
-- Core skew through the hierarchy, 125.7 ps at SS against 100 ps (met at
-  FF). The partitions now come 20 ps earlier, but the same clock-leaf
-  buffers made the top's latest registers 48 ps later. Three attempts are
-  recorded in runs/top_eco_1.rst and runs/top_eco_2.rst.
-- Flat timing: hold as above, and 24.1 ps at FF in shift mode on a path
-  inside the top from `scan_in[30]` that sign-off does not report.
+- The top's hold at SS, by 0.9 ps on one input endpoint (`cmd_tag[1]`
+  into the command port). The path met the repair's 10 ps margin in its
+  session. 1.5 ps of the loss is the later mean core-clock arrival, from
+  which the port's budget counts, and the rest is not traced.
+- Core skew through the hierarchy, 109.0 ps at SS against 100 ps (met at
+  FF, 79.1 ps). The 24 SRAMs' clock pins come first at 421.5 ps, and
+  without them the window is 93.5 ps. Four attempts are recorded in
+  runs/top_eco_1.rst to runs/top_eco_3.rst.
+- Flat timing, shift-mode hold at FF by 7.6 ps on the input path from
+  `scan_in[30]`. Flat timing takes the tester's reference over the
+  partitions' registers too, 36 ps earlier than sign-off, and the repair's
+  shift listing, with both corners in one session, did not list the end.
 - The hand-off check of the top's Liberty view against flat timing
   (`make check-handoff`). Every hand-off SDC reads cleanly with no
-  unconstrained endpoint, but the view reads the clock-to-output of
-  `rdret_out`, `wp_data` and `wp_check` up to 9.6 ps early at SS (bound
-  5 ps), and lane-input hold up to 16.9 ps pessimistic (bound 10 ps).
+  unconstrained endpoint, and the output arcs agree within 5 ps, but
+  lane-input hold reads up to 16.9 ps pessimistic at SS (bound 10 ps),
+  since the partition's view writes its lane checks for 25 to 30 ps clock
+  edges and an ideal data edge.
 - Full rate at a command lag of 128 cycles. The staging size is fixed at
   three SRAMs per channel, and a slot is held `L + WL + 15` cycles, so full
   rate needs `L + WL + 15 <= 128`. At a lag of 128 and WL = 8 a channel
@@ -138,10 +145,9 @@ Open, with its figure in `signoff/pending`:
 - Timing and power of the SRAM rest on its typical-only view and are
   estimates.
 - `make signoff` was not run from a clean checkout with an empty build
-  folder. The databases of run top_eco_2 were made stage by stage with
+  folder. The databases of run top_eco_3 were made stage by stage with
   the committed make targets and scripts, on the routed databases of the
   earlier runs.
-- CI takes about 30 minutes, over its aim of 20.
 
 ## Using the repository
 
@@ -158,7 +164,8 @@ Test command (what CI runs through `.ci/run`):
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition through global placement with its constraint, macro
 and supply checks and the floorplan check, and `signoff run --early` on the
-placed partition and on the top's synthesized netlist.
+placed partition and on the top's synthesized netlist. The groups run side
+by side, and each prints its output whole when it ends.
 
 Other targets:
 
@@ -176,6 +183,7 @@ Other targets:
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-routed` | top stages |
 | `make top-eco` | the top's first post-route repair (`flow/sheepshead_wds/eco.tcl`) on a copy of the routed database: `top-eco-repair` up to global routing, then `top-eco-route` |
 | `make top-eco2` | the second repair on the first one's final wires (`flow/sheepshead_wds/eco_final.tcl` and its fragments), routed incrementally, with the north supply straps |
+| `make top-eco3` | the third repair on the second one's final wires, with new nets estimated, long wires given repeaters and the late clock leaves moved up; the final top |
 | `make top-outline top-check` | the floorplan check on the configured outline (in CI) and on the final top |
 | `make chan-signoff top-signoff` | a whole sign-off run of one level |
 | `make own-checks` | the project's own checks; `make check-cases` shows each failing on a bad input |
@@ -208,18 +216,21 @@ floorplan check of the final top.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0` on the commit that adds this section. It is
-released from the best routed databases, run top_eco_2, and **the block is
-not signed off**: the partition passes its sign-off run, and the top's run
-misses hold by up to 7.7 ps on 7 endpoints, slew on 6 pins, clock-pin
+Release 1.0 is tagged `v1.0` on commit b713221. It was released from the
+best routed databases of that time, run top_eco_2, and **the block is not
+signed off**: the partition passes its sign-off run, and that run of the
+top missed hold by up to 7.7 ps on 7 endpoints, slew on 6 pins, clock-pin
 slew on 3 pins and the core skew through the hierarchy (125.7 ps at SS
-against 100 ps), each listed under "What is closed and what is open" and
-in `signoff/pending` with its cause. The hand-off (`make handoff`) holds
-both levels' GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and SDC,
-and the neighbours' black-box views. `make signoff` was not run from a
-clean checkout for this release.
+against 100 ps). The hand-off (`make handoff`) holds both levels' GDS,
+netlist, LEF, Liberty at SS, TT and FF, SPEF and SDC, and the neighbours'
+black-box views. `make signoff` was not run from a clean checkout for
+that release.
+
+Since the release, run top_eco_3 has closed slew, clock-pin slew and hold
+at FF, and leaves 0.9 ps of hold at SS and the core skew, as given above.
+No new release is tagged, since the top is still not signed off.
 
 To rebuild: on a machine with the tools above, `make signoff` builds the
-partition, its views and the top from RTL to GDS, both repair rounds
+partition, its views and the top from RTL to GDS, all three repair rounds
 included, runs both sign-off configurations and the own checks; `make
 handoff` then writes the hand-off views.
