@@ -698,6 +698,16 @@ therefore closed against flat timing, whose margins there were at least
 38.4 ps for hold at FF (``u_chan1/stg_free_slot[4]``) and 38.3 ps for
 setup at SS (``u_chan7/xbs_dest[0]``) in run top_eco_1.
 
+The top's own views are compared in the same way by ``make
+check-handoff``, with the hand-off SDC less its port delays and driving
+cells. Each output table is read at the SDC's load plus the view pin's own
+capacitance, which is the top's wire to the port and which a parent adds
+to the load. On run top_eco_3 at SS, the clock-to-output of ``rdret_out``,
+``wp_data``, ``wp_check`` and ``wp_valid`` agrees with flat timing within
+2.9 ps. Lane-input hold reads 10.0 to 16.9 ps pessimistic, against a
+bound of 10 ps, because the partition's view writes its lane checks for
+the 25 to 30 ps clock edges above and an ideal data edge.
+
 13.4 Timing with the neighbours joined
 --------------------------------------
 
@@ -744,17 +754,17 @@ credit        8       ``lane_credit`` into the PHY, on ``core_clk``
 lane_reset    8       reset bound from the PHY's ``lane_rst_n`` (setup only)
 ============  ======  ==============================================================
 
-The routed top of run top_eco_1 gives the figures below.
+The routed top of run top_eco_3 gives the figures below.
 
 =============  ======  ===============  ===============  =======================================
 Interface      Check   SS slack (ps)    FF slack (ps)    Worst pin at SS
 =============  ======  ===============  ===============  =======================================
-tsv_data       setup   31.9             48.1             ``u_tsv_driver9/wp_data[41]`` (port 9)
-tsv_data       hold    38.3             92.3             ``u_tsv_driver10/wp_data[59]`` (port 10)
+tsv_data       setup   59.1             60.6             ``u_tsv_driver9/wp_data[39]`` (port 9)
+tsv_data       hold    26.8             93.4             ``u_tsv_driver10/wp_data[59]`` (port 10)
 lane_input     setup   412.5            467.8            ``u_host_phy1/lane_valid``
 lane_input     hold    64.5             71.0             ``u_host_phy0/lane_data[122]``
-credit         setup   175.3            307.2            ``u_host_phy4/lane_credit``
-credit         hold    127.8            57.0             ``u_host_phy1/lane_credit``
+credit         setup   174.6            303.7            ``u_host_phy4/lane_credit``
+credit         hold    121.8            53.4             ``u_host_phy1/lane_credit``
 lane_reset     bound   864.2            897.8            ``u_host_phy4/lane_rst_n``
 =============  ======  ===============  ===============  =======================================
 

@@ -152,7 +152,15 @@ final top and ``make check-ir-sum`` (1.99% on VDD and 2.30% on VSS against
 written by ``make port-report`` from this run's extraction, is
 ``runs/port_report_top_eco_3.rst``. It passes on every port: spread 10.5
 to 32.7 ps at SS and 6.4 to 19.9 ps at FF, setup margin at least 59.1 ps
-and hold margin at least 26.8 ps.
+and hold margin at least 26.8 ps. ``make integration-timing`` passes at
+SS and FF (TSV window at least 59.1 ps setup and 26.8 ps hold). ``make
+handoff`` wrote the views of both levels from this run, and ``make
+check-handoff`` reads every hand-off SDC without an unmatched name or an
+unconstrained endpoint. Its comparison of the top's view with flat timing
+agrees within 2.9 ps on the outputs and fails on lane-input hold at SS::
+
+    compare_boundary: lane_data hold_rising lane_clk pessimistic by 16.9 ps (lane_data[612] lane_clk[4] rise)
+    compare_boundary FAIL: SS, 3 arc groups out of bounds (optimism 5 ps, functional pessimism 10 ps)
 
 6 Cause of what is left
 =======================

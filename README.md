@@ -72,7 +72,7 @@ recorded under `runs/`.
 | Flat timing across the hierarchy | not negative | met in functional mode at SS and FF and in shift mode at SS; shift hold -7.6 ps at FF from `scan_in[30]` | top_eco_3, `make check-flat-timing` |
 | Write-port window at SS and FF | 350 ps before, 300 ps after | met, at least 59.1 ps of setup and 26.8 ps of hold margin | top_eco_3, `make check-port-window` |
 | Spread of 73 data pins per write port | 60 ps or less | 10.5 to 32.7 ps at SS, 6.4 to 19.9 ps at FF; worst pin rise-to-fall 4.6 ps | top_eco_3, `make check-port-window` |
-| Interfaces with the neighbours' black boxes | met | met at SS and FF: TSV window at least 62.6 ps setup and 24.7 ps hold, lane inputs 64.5 ps hold, credit 51.9 ps hold, no joined pin unconstrained | top_eco_2, `make integration-timing` |
+| Interfaces with the neighbours' black boxes | met | met at SS and FF: TSV window at least 59.1 ps setup and 26.8 ps hold, lane inputs 64.5 ps hold, credit 53.4 ps hold, no joined pin unconstrained | top_eco_3, `make integration-timing` |
 | Scan shift through every chain | every chain shifts | 32 chains pass on the final top, 3 on the partition | top_eco_2, `make check-scan-shift` |
 | SLVT share | 32% of cells or less | 14.5% partition, 12.7% top, 14.1% of the whole | chan_route_2, top_eco_3, `make check-slvt-share` |
 | Top sign-off | SIGNOFF PASS | not passed; hold misses by 0.9 ps at SS on one endpoint | top_eco_3 |
@@ -165,7 +165,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the partition through global placement with its constraint, macro
 and supply checks and the floorplan check, and `signoff run --early` on the
 placed partition and on the top's synthesized netlist. The groups run side
-by side, and each prints its output whole when it ends.
+by side, and each prints its output whole when it ends. On a clean clone
+of commit e838936 with an empty HOME it took 767 s.
 
 Other targets:
 
