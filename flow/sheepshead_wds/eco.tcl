@@ -368,6 +368,18 @@ set low  [expr {$high - $late_derate * $skew_goal}]
 utl::info FLW 70 [format "ECO: core clock window %.1f-%.1f ps (slow, derated), top registers up to %.1f" \
   $low $high $top_high]
 
+# An edit that the resizer refuses (RSZ-3003, RSZ-3006: a load pin or a
+# net it can't buffer) is named and skipped, so that one refused leaf does
+# not stop the round. The clean build of commit 3a2cf67 stopped here on a
+# leaf that also feeds an SRAM's kept clock buffer.
+proc eco_insert {what args} {
+  if {[catch {insert_buffer {*}$args} message]} {
+    utl::warn FLW 74 "ECO: no buffer for $what: $message"
+    return 0
+  }
+  return 1
+}
+
 set stage_cell BUFx12_ASAP7_75t_L
 set stages 0
 for {set round 0} {$round < 8} {incr round} {
@@ -380,15 +392,24 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set net_object [dict get $::net_objects $net]
     set driver [get_pins -quiet -of_objects $net_object -filter "direction == output"]
-    set loads  [get_pins -quiet -of_objects $net_object -filter "direction == input"]
     if {[llength $driver] != 1 || [[sta::sta_to_db_net $net_object] isDoNotTouch]} {
       continue
     }
+    # A kept cell on the leaf, such as an SRAM's clock buffer, keeps its
+    # clock; the leaf's other loads take the stage.
+    set loads {}
+    foreach load [get_pins -quiet -of_objects $net_object -filter "direction == input"] {
+      if {![[sta::sta_to_db_inst [get_cells -of_objects $load]] isDoNotTouch]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-    insert_buffer -buffer_cell $stage_cell -load_pins $loads \
+    incr lifted [eco_insert "clock leaf $net" -buffer_cell $stage_cell -load_pins $loads \
       -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \
-      -buffer_name eco_skew -net_name eco_skew_net
-    incr lifted
+      -buffer_name eco_skew -net_name eco_skew_net]
   }
   incr stages $lifted
   if {$lifted == 0} {
@@ -454,10 +475,9 @@ dict for {name sinks} $ring_nets {
     if {abs($x - $driver_x) + abs($y - $driver_y) < 25 * $::micron} {
       continue
     }
-    insert_buffer -buffer_cell $stage_cell -load_pins $pins \
+    incr ring_buffers [eco_insert "ring clock leaf $name" -buffer_cell $stage_cell -load_pins $pins \
       -location [list [expr {$x / $::micron}] [expr {$y / $::micron}]] \
-      -buffer_name eco_ring -net_name eco_ring_net
-    incr ring_buffers
+      -buffer_name eco_ring -net_name eco_ring_net]
   }
 }
 utl::info FLW 72 "ECO: $ring_buffers ring clock buffers added"
@@ -509,17 +529,21 @@ dict for {key count} $needed {
       if {[llength $net] != 1} {
         utl::error FLW 65 "ECO: no single net found at port $name"
       }
-      insert_buffer -buffer_cell $delay_cell -net $net \
-        -location [list $x $y] -buffer_name eco_shift_delay -net_name eco_shift_delay_net
+      if {![eco_insert "shift end $name" -buffer_cell $delay_cell -net $net \
+              -location [list $x $y] -buffer_name eco_shift_delay -net_name eco_shift_delay_net]} {
+        break
+      }
     } else {
       set pin [get_pins $name]
       if {[llength $pin] != 1} {
         utl::error FLW 66 "ECO: no single pin found for $name"
       }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-        -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \
-        -buffer_name eco_shift_delay -net_name eco_shift_delay_net
+      if {![eco_insert "shift end $name" -buffer_cell $delay_cell -load_pins $pin \
+              -location [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]] \
+              -buffer_name eco_shift_delay -net_name eco_shift_delay_net]} {
+        break
+      }
     }
     incr added
   }
