@@ -113,6 +113,21 @@ top-eco:
 # fragments, run after the slew repair, $(5) 1 to add the north supply
 # straps after routing, $(6) further settings of the round. A round routes
 # on $(1)_ROUTE_THREADS threads, and repeats exactly only at that count.
+# A round that names $(1)_SHIFT_CORNERS lists its shift-mode hold ends in
+# one session for each corner, with only that corner's Liberty loaded, as
+# sign-off times them. On the routed top of the clean build, the ends from
+# scan inputs read 1.5 to 7.4 ps lower at FF in a session with both corners
+# than with FF alone, and the same at SS. Each session extracts the same
+# wires again.
+define shift_by_corner
+for corner in $($(1)_SHIFT_CORNERS); do \
+	  $($(1)_ORFS) CORNERS=$$corner RUN_LOG_NAME_STEM=6_0_eco_shift_$$corner ECO_PHASE=shift \
+	    RUN_SCRIPT=$(TOP_ECO_SCRIPT) run || exit 1; \
+	  mv $($(1)_RESULTS)/eco_shift_hold.txt $($(1)_RESULTS)/eco_shift_hold_$$corner.txt || exit 1; \
+	done; \
+	cat $(foreach corner,$($(1)_SHIFT_CORNERS),$($(1)_RESULTS)/eco_shift_hold_$(corner).txt) > $($(1)_RESULTS)/eco_shift_hold.txt
+endef
+
 define eco_round
 $(1)_RESULTS := $$(TOP_WORK)/results/asap7/$$(TOP_NAME)/$(1)
 $(1)_LOGS    := $$(TOP_WORK)/logs/asap7/$$(TOP_NAME)/$(1)
@@ -124,7 +139,7 @@ top-$(1)-repair:
 	mkdir -p $$($(1)_RESULTS)
 	cp $$(TOP_WORK)/results/asap7/$$(TOP_NAME)/$(2)/6_final.odb $$($(1)_RESULTS)/6_0_eco.odb
 	cp $$(TOP_WORK)/results/asap7/$$(TOP_NAME)/$(2)/6_final.sdc $$($(1)_RESULTS)/6_0_eco.sdc
-	$$($(1)_ORFS) RUN_LOG_NAME_STEM=6_0_eco_shift ECO_PHASE=shift RUN_SCRIPT=$$(TOP_ECO_SCRIPT) run
+	$$(if $$($(1)_SHIFT_CORNERS),$$(call shift_by_corner,$(1)),$$($(1)_ORFS) RUN_LOG_NAME_STEM=6_0_eco_shift ECO_PHASE=shift RUN_SCRIPT=$$(TOP_ECO_SCRIPT) run)
 	test -s $$($(1)_RESULTS)/6_0_eco.spef
 	$$($(1)_ORFS) RUN_LOG_NAME_STEM=6_0_eco_repair ECO_PHASE=repair RUN_SCRIPT=$$(TOP_ROUND_SCRIPT) run
 	test -s $$($(1)_RESULTS)/6_0_eco_grt.odb
@@ -181,6 +196,18 @@ TOP_ECO3_SETTINGS := ECO_ESTIMATE_NEW=1 ECO_SKIP_DESIGN_REPAIR=1 ECO_SKEW_GOAL=9
                      ECO_LATE_FRAGMENTS=eco_hold_left.tcl
 eco3_ROUTE_THREADS := 12
 $(eval $(call eco_round,eco3,eco2,,eco_wire.tcl eco_slew.tcl,0,$(TOP_ECO3_SETTINGS)))
+
+# Round 4 repairs on round 3's wires with round 3's settings, and adds
+# what round 3 left: the SRAMs' clock pins, which open the core window at
+# SS, take a buffer stage (eco_sram_clock.tcl); hold ends from input ports
+# are held to 20 ps, since cmd_tag[1] lost 10.9 ps between round 3's
+# session and sign-off (eco_hold_port.tcl); and shift ends are listed one
+# corner at a time. It is not part of top-final.
+TOP_ECO4_SETTINGS := $(filter-out ECO_LATE_FRAGMENTS=%,$(TOP_ECO3_SETTINGS)) ECO_PORT_HOLD_FLOOR=20 \
+                     ECO_LATE_FRAGMENTS="eco_hold_left.tcl eco_hold_port.tcl"
+eco4_ROUTE_THREADS := 12
+eco4_SHIFT_CORNERS := slow fast
+$(eval $(call eco_round,eco4,eco3,,eco_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO4_SETTINGS)))
 
 TOP_FINAL_VARIANT := eco3
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
