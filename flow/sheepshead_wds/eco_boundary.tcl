@@ -13,9 +13,9 @@
 # 115 ps of slew at u_chan7's pin.
 #
 # Two moves, measured in flat timing at SS and FF on run top_eco_1:
-#   place16388   BUFx5 to BUFx12f (SLVT) drives the 21 fF request wire
-#                across the crossbar band: +16.8 ps on grants 5, 3 and 7,
-#                no change to hold.
+#   driver       the buffer that drives the 21 fF request wire across
+#                the crossbar band (place16388 there), BUFx5 to BUFx12f
+#                (SLVT): +16.8 ps on grants 5, 3 and 7, no change to hold.
 #   grant 5      one HB1xp67 ahead of the grant register's CLK: +17.1 ps
 #                of setup at D. Its own paths keep 343 ps of setup, hold
 #                at D drops by 21 ps at SS and 10 ps at FF, and shift-mode
@@ -26,7 +26,7 @@
 # The driver alone closes both grants. The clock cell is margin against
 # the new routing of the touched nets.
 
-set eco_driver      u_crossbar/place16388
+set eco_request     u_chan7/xbs_req
 set eco_driver_cell BUFx12f_ASAP7_75t_SL
 set eco_delay_cell  HB1xp67_ASAP7_75t_L
 set eco_registers   {u_crossbar/xbs_grant[5]$_SDFF_PP0_}
@@ -51,11 +51,63 @@ eco_grant_report before
 # Request wire driver
 # ----------------------------------------------------------------------------
 
-set driver [get_cells -quiet $eco_driver]
-if {[llength $driver] != 1} {
-  error "eco_boundary: no single cell $eco_driver"
+# The placer names its buffers, so the driver is found by its place: of
+# the buffers that follow the request pin through buffers alone, the one
+# whose net spans the longest half-perimeter. The clean build of commit
+# 8835eac stopped here while the name place16388 of run top_eco_1 was
+# written in.
+proc eco_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
-replace_cell $driver $eco_driver_cell
+
+set start [get_pins -quiet $eco_request]
+if {[llength $start] != 1} {
+  error "eco_boundary: no single pin $eco_request"
+}
+set frontier [list [sta::sta_to_db_net [get_nets -of_objects $start]]]
+set driver ""
+set driver_span 0
+for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set span [eco_span [$out getNet]]
+          if {$span > $driver_span} {
+            set driver [$inst getName]
+            set driver_span $span
+          }
+          lappend next [$out getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+if {$driver eq ""} {
+  error "eco_boundary: no buffer follows $eco_request"
+}
+puts [format "eco_boundary: request wire driver %s (%s), net span %.1f um" $driver \
+        [[[$eco_block findInst $driver] getMaster] getName] [expr {double($driver_span) / $eco_micron}]]
+replace_cell [get_cells $driver] $eco_driver_cell
 
 # ----------------------------------------------------------------------------
 # Grant register clock
