@@ -191,23 +191,22 @@ $(eval $(call eco_round,eco2,eco,port_stage.tcl,eco_boundary.tcl eco_slew.tcl,1)
 # shift ends from an input port allow for flat timing's earlier tester
 # reference (70.7 ps at SS and 41.7 ps at FF, flat against sign-off in run
 # top_eco_2). Hold ends left by the repair get a cell each.
+#
+# Since run top_eco_3 the round also takes what that run left or what the
+# clean build showed: long clock wires over the bound get a repeater
+# halfway (eco_clock_wire.tcl; round 1's ring clock buffers saw up to
+# 511 ps at their inputs after round 2 of the clean build); an SRAM whose
+# clock pins come ahead of the core window takes a buffer stage on both
+# (eco_sram_clock.tcl; they opened the window at 421.5 ps at SS); hold
+# ends from input ports are held to 20 ps (eco_hold_port.tcl; cmd_tag[1]
+# lost 10.9 ps between the round's session and sign-off); and shift ends
+# are listed one corner at a time.
 TOP_ECO3_SETTINGS := ECO_ESTIMATE_NEW=1 ECO_SKIP_DESIGN_REPAIR=1 ECO_SKEW_GOAL=93 ECO_CLOCK_SLEW=62 \
                      ECO_LEAF_RETAP=1 ECO_LEAF_REACH=40 ECO_TESTER_OFFSET="slow 70.7 fast 41.7" \
-                     ECO_LATE_FRAGMENTS=eco_hold_left.tcl
+                     ECO_PORT_HOLD_FLOOR=20 ECO_LATE_FRAGMENTS="eco_hold_left.tcl eco_hold_port.tcl"
 eco3_ROUTE_THREADS := 12
-$(eval $(call eco_round,eco3,eco2,,eco_wire.tcl eco_slew.tcl,0,$(TOP_ECO3_SETTINGS)))
-
-# Round 4 repairs on round 3's wires with round 3's settings, and adds
-# what round 3 left: the SRAMs' clock pins, which open the core window at
-# SS, take a buffer stage (eco_sram_clock.tcl); hold ends from input ports
-# are held to 20 ps, since cmd_tag[1] lost 10.9 ps between round 3's
-# session and sign-off (eco_hold_port.tcl); and shift ends are listed one
-# corner at a time. It is not part of top-final.
-TOP_ECO4_SETTINGS := $(filter-out ECO_LATE_FRAGMENTS=%,$(TOP_ECO3_SETTINGS)) ECO_PORT_HOLD_FLOOR=20 \
-                     ECO_LATE_FRAGMENTS="eco_hold_left.tcl eco_hold_port.tcl"
-eco4_ROUTE_THREADS := 12
-eco4_SHIFT_CORNERS := slow fast
-$(eval $(call eco_round,eco4,eco3,,eco_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO4_SETTINGS)))
+eco3_SHIFT_CORNERS := slow fast
+$(eval $(call eco_round,eco3,eco2,,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO3_SETTINGS)))
 
 TOP_FINAL_VARIANT := eco3
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
