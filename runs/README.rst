@@ -131,3 +131,30 @@ own cells, without the partitions and SRAMs.
      - not recorded
      - 0
      - 5,510.8
+   * - clean_1
+     - wds_chan
+     - route, sign-off, from an empty build folder
+     - +12.5
+     - 0
+     - 10.6
+     - none
+     - 0
+     - 3,144.1
+   * - clean_1
+     - top
+     - route, before repair (flow's extraction)
+     - -40.9
+     - -0.101
+     - -83.1
+     - 0 (14.77%)
+     - not run
+     - not recorded
+   * - clean_1
+     - top
+     - repair round 1, routed (flow's extraction)
+     - -3.5
+     - -0.003
+     - -48.2
+     - not recorded
+     - not run
+     - not recorded

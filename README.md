@@ -31,12 +31,26 @@ checks, the core skew through the hierarchy misses at SS (109.0 ps against
 100 ps) and flat timing misses shift-mode hold at FF by 7.6 ps on one input
 path. The RTL is frozen (section below).
 
+A `make signoff` from an empty build folder (run clean_1,
+`runs/clean_1.rst`) rebuilt the partition exactly: its sign-off run
+passes with every figure equal to the recorded row. The top it builds is
+not the top of runs top_eco_1 to top_eco_3, since the partition's views
+and the shift SDCs changed after run top_route_2, on which those rounds
+were made. The build stopped twice in the repair rounds, on a load and on
+a cell name that the earlier databases did not have; both are fixed
+(commits 8835eac and 9e59ec7), and the build went on from the saved
+databases. Its third round and the top's sign-off run had not finished
+when this README was written, so none of its top figures stands in the
+table below.
+
 ## Targets and measured results
 
 The top's figures below come from the whole sign-off run of run top_eco_3
 and the own checks on its netlist and parasitics. Its databases were made
 by the scripts of commit 063be33 on the databases of run top_eco_2, and
 the figures were entered in the commit that adds `runs/top_eco_3.rst`.
+Those databases are no longer on the build machine, and the committed
+flow now builds a different top (run clean_1).
 The run's verdict was SIGNOFF FAIL only because the pending list still
 held the rows of electrical and clocks, under which it found nothing to
 fail; with the rows removed, `signoff run --only electrical,clocks,slack`
@@ -131,7 +145,10 @@ Open, with its figure in `signoff/pending`:
 - Flat timing, shift-mode hold at FF by 7.6 ps on the input path from
   `scan_in[30]`. Flat timing takes the tester's reference over the
   partitions' registers too, 36 ps earlier than sign-off, and the repair's
-  shift listing, with both corners in one session, did not list the end.
+  shift listing did not list the end. Its listing had both corners in one
+  session, but on the clean build such a session reads the scan-input
+  ends 1.5 to 7.4 ps lower at FF than a session with FF alone, not
+  higher, so why the end was left is not settled.
 - The hand-off check of the top's Liberty view against flat timing
   (`make check-handoff`). Every hand-off SDC reads cleanly with no
   unconstrained endpoint, and the output arcs agree within 5 ps, but
@@ -144,10 +161,21 @@ Open, with its figure in `signoff/pending`:
   runs at about 85%.
 - Timing and power of the SRAM rest on its typical-only view and are
   estimates.
-- `make signoff` was not run from a clean checkout with an empty build
-  folder. The databases of run top_eco_3 were made stage by stage with
-  the committed make targets and scripts, on the routed databases of the
-  earlier runs.
+- One `make signoff` from a clean checkout that passes at both levels.
+  Run clean_1 started it from an empty build folder: the partition
+  passes, and the top's build stopped in repair rounds 1 and 2 on a load
+  and a cell name that the earlier databases did not have (fixed), and
+  its second round's route stopped twice on new pins without an access
+  point, which the round's retry clears. The whole chain takes longer
+  than one working session (the partition 44 minutes, the top to GDS 81,
+  repair rounds 1 and 2 67 and 81 minutes), so it runs in parts, each
+  from the saved database of the stage before.
+- Round 3 now also lifts the SRAMs' clock pins, holds hold ends from
+  input ports to 20 ps, lists shift ends one corner at a time and gives
+  long clock wires a repeater, for the misses of run top_eco_3 and the
+  ring clock slew that the clean build's second round left. These were
+  tried in a repair session on the clean build's routed top, and the
+  clean build's third round is the first to route them.
 
 ## Using the repository
 
@@ -166,7 +194,8 @@ levels, the partition through global placement with its constraint, macro
 and supply checks and the floorplan check, and `signoff run --early` on the
 placed partition and on the top's synthesized netlist. The groups run side
 by side, and each prints its output whole when it ends. On a clean clone
-of commit e838936 with an empty HOME it took 767 s.
+of commit 9e59ec7 with an empty HOME it took 564 s, with a repair round
+of the top running beside it.
 
 Other targets:
 
@@ -184,7 +213,7 @@ Other targets:
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-routed` | top stages |
 | `make top-eco` | the top's first post-route repair (`flow/sheepshead_wds/eco.tcl`) on a copy of the routed database: `top-eco-repair` up to global routing, then `top-eco-route` |
 | `make top-eco2` | the second repair on the first one's final wires (`flow/sheepshead_wds/eco_final.tcl` and its fragments), routed incrementally, with the north supply straps |
-| `make top-eco3` | the third repair on the second one's final wires, with new nets estimated, long wires given repeaters and the late clock leaves moved up; the final top |
+| `make top-eco3` | the third repair on the second one's final wires, with new nets estimated, long signal and clock wires given repeaters, the late clock leaves moved up, the SRAMs' clock pins lifted and a hold floor on input-port ends; the final top |
 | `make top-outline top-check` | the floorplan check on the configured outline (in CI) and on the final top |
 | `make chan-signoff top-signoff` | a whole sign-off run of one level |
 | `make own-checks` | the project's own checks; `make check-cases` shows each failing on a bad input |
