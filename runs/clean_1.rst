@@ -172,10 +172,14 @@ Round 3's repair phase::
 
 No SRAM came ahead of the window on this top. The clock-wire repeater did
 not mend the ring clock: in the session, the slew at eco_ring25968/A rose
-from 510.9 to 553.7 ps. The net is not long. Timed flat at SS on round 2's
-netlist and extraction, ``clknet_3_5_1_ring_clk`` joins its driver
-``clkbuf_3_5_1_ring_clk`` (BUFx12) to four eco_ring buffers and u_chan5's
-ring clock pin, all within 26 um of the driver, yet carries 59.2 fF of
-wire against 4.1 to 5.5 fF of pins. The slow edge comes from how the net
-is routed, not from its reach, so a repeater halfway along it does not
-help. The route of that net is the next thing to read.
+from 510.9 to 553.7 ps. Timed flat at SS on round 2's netlist and
+extraction, ``clknet_3_5_1_ring_clk`` joins its driver
+``clkbuf_3_5_1_ring_clk`` (BUFx12, in the channel west of u_chan5) to
+u_chan5's ring clock pin 6 um away and to four eco_ring buffers 56, 57,
+81 and 108 um away, three of them in other channels between partitions,
+in three directions. It carries 59.2 fF of wire against 4.1 to 5.5 fF of
+pins. The fragment takes all slow pins of a net as one group. The three
+slow pins' centre lies 34 um east of the driver, so its one repeater sat
+17 um from the driver with all three branches still behind it, and added
+its own delay. Each far pin needs a repeater along its own branch,
+as the clock-leaf split groups pins by tile; that is not yet written.
