@@ -183,3 +183,18 @@ slow pins' centre lies 34 um east of the driver, so its one repeater sat
 17 um from the driver with all three branches still behind it, and added
 its own delay. Each far pin needs a repeater along its own branch,
 as the clock-leaf split groups pins by tile; that is not yet written.
+
+A second form of the fragment (commit after 4235967) groups each net's
+slow clock pins by 40 um tile. Tried in a repair session of round 3 on
+the same round-2 database (variant eco3test, not routed), it gave the net
+three repeaters, and the eco_ring pins met the limit, but the repeaters'
+own inputs read 365.4 and 369.0 ps. The legalizer put them in the
+channels at x = 254.9, 306.7 and 315.2 um, since a repeater can't sit on
+a partition, and the wires from the driver at x = 264 um to the two at
+306.7 and 315.2 um cross u_chan5. The cause is the ring clock tree
+itself: it feeds each partition's ring clock pin, in the 11.84 um channel
+on the partition's west edge at mid-height, from drivers in other
+channels, so its branches cross partitions. The fix lies in the top's
+tree (a trunk above the partition row that drops into each channel), not
+in a repair round, and is not yet made. Round 3 of this run routes the
+first form of the fragment.

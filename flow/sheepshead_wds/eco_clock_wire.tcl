@@ -6,12 +6,19 @@
 # parasitics. eco_wire.tcl and eco_slew.tcl leave clock nets alone. On the
 # clean build's second round, buffers that round 1 had put on the ring
 # clock's far leaf groups (eco_ring*) saw 387 to 511 ps at their inputs,
-# at the end of wires from one driver. Any clock pin that is not a
-# register's own clock pin and is over the bound gets, with the other slow
-# pins of its net, a strong buffer halfway between the driver and them.
-# The hold repair that follows mends what the new stage moves.
+# at the end of wires from one driver. Any clock pin over the bound gets,
+# with the other slow pins of its net in the same 40 um tile, a strong
+# buffer halfway between the driver and them. The hold repair that
+# follows mends what the new stage moves.
+#
+# The first form took all slow pins of a net as one group. On the clean
+# build's third round the ring clock net clknet_3_5_1_ring_clk had its
+# slow pins 56 to 108 um from the driver in three directions, the one
+# repeater sat 17 um from the driver, and the worst slew rose from 510.9
+# to 553.7 ps. Each branch now gets its own repeater.
 set clock_wire_bound 290.0
 set clock_wire_reach 30.0
+set clock_wire_tile  40.0
 
 set_max_transition $clock_wire_bound [current_design]
 with_output_to_variable clock_wire_report {
@@ -39,11 +46,14 @@ foreach line [split $clock_wire_report "\n"] {
   if {[llength $driver] != 1} {
     continue
   }
-  dict lappend clock_groups [get_full_name $net] $pin
+  lassign [location_of $pin] x y
+  set tile [list [expr {int($x / $clock_wire_tile)}] [expr {int($y / $clock_wire_tile)}]]
+  dict lappend clock_groups [list [get_full_name $net] $tile] $pin
 }
 
 set clock_repeaters 0
-dict for {name pins} $clock_groups {
+dict for {key pins} $clock_groups {
+  set name [lindex $key 0]
   set net [get_nets $name]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   lassign [location_of $driver] driver_x driver_y
@@ -57,10 +67,10 @@ dict for {name pins} $clock_groups {
   set x [expr {$sum_x / [llength $pins]}]
   set y [expr {$sum_y / [llength $pins]}]
   if {abs($x - $driver_x) + abs($y - $driver_y) < $clock_wire_reach} {
-    utl::warn FLW 107 "ECO: clock net $name is slow within $clock_wire_reach um of its driver and keeps its wire"
+    utl::warn FLW 107 "ECO: clock pins of $name slow within $clock_wire_reach um of the driver keep their wire"
     continue
   }
   incr clock_repeaters [try_buffer BUFx12f_ASAP7_75t_L $pins \
     [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] eco_clock_wire]
 }
-utl::info FLW 108 "ECO: $clock_repeaters long clock wires given a repeater halfway"
+utl::info FLW 108 "ECO: $clock_repeaters long clock wire branches given a repeater halfway"
