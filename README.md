@@ -170,6 +170,13 @@ Open, with its figure in `signoff/pending`:
   than one working session (the partition 44 minutes, the top to GDS 81,
   repair rounds 1 and 2 67 and 81 minutes), so it runs in parts, each
   from the saved database of the stage before.
+- The ring clock on the clean build's top. Its tree feeds each
+  partition's ring clock pin, in the channel on the partition's west edge,
+  from drivers in other channels, so its branches cross partitions, and
+  after repair round 2 three buffers on one such net saw 387 to 511 ps of
+  slew against 320 ps. A repeater can't sit on a partition, so the repair
+  rounds can only shorten such a branch: the top's tree needs a trunk
+  above the partition row (runs/clean_1.rst, section 5).
 - Round 3 now also lifts the SRAMs' clock pins, holds hold ends from
   input ports to 20 ps, lists shift ends one corner at a time and gives
   long clock wires a repeater, for the misses of run top_eco_3 and the
