@@ -198,3 +198,29 @@ channels, so its branches cross partitions. The fix lies in the top's
 tree (a trunk above the partition row that drops into each channel), not
 in a repair round, and is not yet made. Round 3 of this run routes the
 first form of the fragment.
+
+6 Routes stopped on pins without access
+=======================================
+
+Rounds 2 and 3 each lost two route attempts to a pin without an access
+point, each found some 20 to 30 minutes into the attempt; the round's
+retry cleared the nets around the pin and started again::
+
+    route attempt 1 stopped at u_stage2/u_port_pc1/hold_data\[81\]$_DFF_P_/SI
+    route attempt 2 stopped at u_stage5/u_port_pc1/hold_data\[41\]$_DFF_P_/SE
+    route attempt 1 stopped at u_stage1/u_port_pc1/hold_data\[76\]$_DFF_P_/SE
+    route attempt 2 stopped at u_stage2/u_port_pc1/hold_data\[94\]$_DFF_P_/SI
+
+Every one of them, and the pin listed from run top_eco_1
+(``flow/sheepshead_wds/eco_pins.txt``), is a scan input or scan enable of
+a ``u_port_pc1/hold_data`` register. Clearing the neighbourhood of every
+such register before the first attempt, rather than one pin per attempt,
+is the next change to try; it was not made in this session.
+
+7 State at the end of the session
+=================================
+
+Round 3's route was in its third attempt when this record was written.
+Round 3's result, the top's whole sign-off run and the own checks on the
+clean build are not run yet, and no figure of the clean build's top
+stands in the README's table.
