@@ -158,3 +158,12 @@ own cells, without the partitions and SRAMs.
      - not recorded
      - not run
      - not recorded
+   * - clean_1
+     - top
+     - repair round 2, routed (flow's extraction)
+     - +22.5
+     - 0
+     - -6.5
+     - not recorded
+     - not run
+     - not recorded
