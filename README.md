@@ -181,8 +181,10 @@ Open, with its figure in `signoff/pending`:
   input ports to 20 ps, lists shift ends one corner at a time and gives
   long clock wires a repeater, for the misses of run top_eco_3 and the
   ring clock slew that the clean build's second round left. These were
-  tried in a repair session on the clean build's routed top, and the
-  clean build's third round is the first to route them.
+  tried in repair sessions on the clean build's databases. The clean
+  build's third round, still routing at the end of this session, is the
+  first to route them, with the clock-wire fragment in its first form
+  (one repeater a net; it now gives each far branch its own).
 
 ## Using the repository
 
