@@ -217,10 +217,29 @@ a ``u_port_pc1/hold_data`` register. Clearing the neighbourhood of every
 such register before the first attempt, rather than one pin per attempt,
 is the next change to try; it was not made in this session.
 
-7 State at the end of the session
-=================================
+7 Round 3 and its sign-off items
+================================
 
-Round 3's route was in its third attempt when this record was written.
-Round 3's result, the top's whole sign-off run and the own checks on the
-clean build are not run yet, and no figure of the clean build's top
-stands in the README's table.
+Round 3's route lost two attempts to pins without access (section 6)
+and routed clean in its third (2,214, 325, 281 and 0 violations). The
+flow's extraction of the result gave setup +20.0 ps and hold +7.95 ps with
+no pin over the slew limit. ``signoff run signoff/sheepshead_wds.toml
+--only slack,electrical,clocks`` on it (12 threads, its own output
+folder)::
+
+    FAIL  slack        45 of 46 items passed, 94 s
+            fail pending/*: nothing fails under the pending row sheepshead_wds:slack: remove the row
+    FAIL  clocks       12 of 13 items passed, 668 s
+            fail port_skew/func/SS/core_clk: 0.056389 ns (at most 0.04705), u_stage1/u_port_pc1/wp_valid$_SDFF_PP0_/CLK at 0.5072, mean 0.4508; 1 of 1762 port registers over
+    figures: period_ns=0.941 setup_slack_ns=0.019999 hold_slack_ns=0.007286
+
+Electrical passed. Setup and hold are met in both modes at SS, TT and FF:
+setup +20.0 ps at SS, hold +13.4 ps at SS and +7.3 ps at FF, clock-pin
+slew 47.4 ps at TT. So the ring clock, which read 553.7 ps in round 3's
+session on estimated wires, meets the slew limit once routed and
+extracted, and the input-port hold floor left no hold miss. The slack row
+of the pending list is replaced by a clocks row for the one port register.
+Its cause is not traced.
+
+A whole sign-off run of this database (``make top-signoff``) and the own
+checks on it had not finished at the end of the session.

@@ -39,9 +39,16 @@ and the shift SDCs changed after run top_route_2, on which those rounds
 were made. The build stopped twice in the repair rounds, on a load and on
 a cell name that the earlier databases did not have; both are fixed
 (commits 8835eac and 9e59ec7), and the build went on from the saved
-databases. Its third round and the top's sign-off run had not finished
-when this README was written, so none of its top figures stands in the
-table below.
+databases. Its third round carries the changes for run top_eco_3's
+misses, and on it `signoff run --only slack,electrical,clocks` passes
+setup (+20.0 ps), hold (+7.3 ps) and electrical in both modes at SS, TT
+and FF, and fails one item of clocks: the write-port valid register
+`u_stage1/u_port_pc1/wp_valid` is clocked 56.4 ps after the core clock's
+mean arrival at SS, against 47.05 ps. The whole sign-off run of that
+database and the own checks on it had not finished when this README was
+written. The table's rows for the top's setup, hold, slew, clock-pin slew
+and sign-off come from that run; the other rows of the top still come
+from run top_eco_3.
 
 ## Targets and measured results
 
@@ -76,10 +83,10 @@ recorded under `runs/`.
 | Channels between partitions | 12 um or less | 11.84 um | top_route_2 |
 | Die outline | 416 x 260 um, 108,160 um2 | 416 x 260 um, held by the die-area goal and the floorplan check | top_eco_3, `make top-check` |
 | Lane clock insertion and skew from the top's pins | 350 ps, 80 ps | 197.8 ps and 18.0 ps at SS, 113.8 ps and 14.6 ps at FF, every lane | top_eco_3, `make check-lane-clock` |
-| Top setup, sign-off extraction | not negative | met in both modes at SS, TT and FF, worst +37.0 ps | top_eco_3 |
-| Top hold, sign-off extraction | not negative | -0.9 ps at SS on 1 endpoint (`cmd_tag[1]`); met at TT and FF in both modes, and at SS in shift | top_eco_3 |
-| Slew | 320 ps | met at SS, TT and FF (6 pins over in top_eco_2) | top_eco_3 |
-| Clock-pin slew at TT | 60 ps | met, worst 50.9 ps (3 pins over in top_eco_2) | top_eco_3 |
+| Top setup, sign-off extraction | not negative | met in both modes at SS, TT and FF, worst +20.0 ps (+37.0 ps in top_eco_3) | clean_1 round 3, `signoff run --only slack,electrical,clocks` |
+| Top hold, sign-off extraction | not negative | met in both modes at SS, TT and FF, worst +7.3 ps at FF, +13.4 ps at SS (-0.9 ps at SS in top_eco_3) | clean_1 round 3, `signoff run --only slack,electrical,clocks` |
+| Slew | 320 ps | met at SS, TT and FF (the electrical check) | clean_1 round 3, `signoff run --only slack,electrical,clocks` |
+| Clock-pin slew at TT | 60 ps | met, worst 47.4 ps | clean_1 round 3, `signoff run --only slack,electrical,clocks` |
 | Top IR drop | 2.25% | 1.67% VDD, 2.01% VSS | top_eco_3 |
 | IR drop of both levels per rail | 3% | 1.99% VDD, 2.30% VSS | chan_route_2, top_eco_3, `make check-ir-sum` |
 | Core insertion and skew through the hierarchy | 595 ps, 100 ps | 530.5 ps and 109.0 ps at SS (93.5 ps without the SRAMs' clock pins), 345.6 ps and 79.1 ps at FF | top_eco_3, `make check-clock-tree` |
@@ -89,7 +96,7 @@ recorded under `runs/`.
 | Interfaces with the neighbours' black boxes | met | met at SS and FF: TSV window at least 59.1 ps setup and 26.8 ps hold, lane inputs 64.5 ps hold, credit 53.4 ps hold, no joined pin unconstrained | top_eco_3, `make integration-timing` |
 | Scan shift through every chain | every chain shifts | 32 chains pass on the final top, 3 on the partition | top_eco_2, `make check-scan-shift` |
 | SLVT share | 32% of cells or less | 14.5% partition, 12.7% top, 14.1% of the whole | chan_route_2, top_eco_3, `make check-slvt-share` |
-| Top sign-off | SIGNOFF PASS | not passed; hold misses by 0.9 ps at SS on one endpoint | top_eco_3 |
+| Top sign-off | SIGNOFF PASS | not passed: one write-port valid register, `u_stage1/u_port_pc1/wp_valid`, is clocked 56.4 ps after the core clock's mean arrival at SS against 47.05 ps (port skew); slack and electrical pass; the whole run had not finished | clean_1 round 3 |
 
 The write-port spread is taken within one delay analysis, both edges
 pooled (Sheepshead-WDS Specification, section 9.2). Run top_eco_1's
@@ -134,10 +141,10 @@ each seen to fail on a bad input; CI on a clean checkout.
 
 Open, with its figure in `signoff/pending`:
 
-- The top's hold at SS, by 0.9 ps on one input endpoint (`cmd_tag[1]`
-  into the command port). The path met the repair's 10 ps margin in its
-  session. 1.5 ps of the loss is the later mean core-clock arrival, from
-  which the port's budget counts, and the rest is not traced.
+- The top's port skew at SS on the clean build's round 3: the write-port
+  valid register `u_stage1/u_port_pc1/wp_valid` is clocked 56.4 ps after
+  the core clock's mean arrival (0.4508 ns) against 47.05 ps. Hold, which
+  missed by 0.9 ps at SS in run top_eco_3, passes there (+13.4 ps at SS).
 - Core skew through the hierarchy, 109.0 ps at SS against 100 ps (met at
   FF, 79.1 ps). The 24 SRAMs' clock pins come first at 421.5 ps, and
   without them the window is 93.5 ps. Four attempts are recorded in
@@ -174,9 +181,10 @@ Open, with its figure in `signoff/pending`:
   partition's ring clock pin, in the channel on the partition's west edge,
   from drivers in other channels, so its branches cross partitions, and
   after repair round 2 three buffers on one such net saw 387 to 511 ps of
-  slew against 320 ps. A repeater can't sit on a partition, so the repair
-  rounds can only shorten such a branch: the top's tree needs a trunk
-  above the partition row (runs/clean_1.rst, section 5).
+  slew against 320 ps. Round 3's repeater read 553.7 ps in its session on
+  estimated wires, yet the electrical check passes once round 3 is routed
+  and extracted. The tree's branches across partitions remain
+  (runs/clean_1.rst, section 5).
 - Round 3 now also lifts the SRAMs' clock pins, holds hold ends from
   input ports to 20 ps, lists shift ends one corner at a time and gives
   long clock wires a repeater, for the misses of run top_eco_3 and the
