@@ -167,3 +167,12 @@ own cells, without the partitions and SRAMs.
      - not recorded
      - not run
      - not recorded
+   * - clean_1
+     - top
+     - repair round 3, sign-off of slack, electrical and clocks
+     - +20.0
+     - 0
+     - +13.4 at SS, +7.3 at FF (both modes)
+     - not recorded
+     - not run
+     - not recorded
