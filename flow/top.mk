@@ -208,7 +208,28 @@ eco3_ROUTE_THREADS := 12
 eco3_SHIFT_CORNERS := slow fast
 $(eval $(call eco_round,eco3,eco2,,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO3_SETTINGS)))
 
-TOP_FINAL_VARIANT := eco3
+# Round 4 repairs on round 3's wires with round 3's settings but for what
+# the clean build's third round left:
+# - it first gives back the clock stages that round 2's port lift put ahead
+#   of a valid register already later than its port's data
+#   (eco_valid_unlift.tcl): u_stage1/u_port_pc1's valid register trailed
+#   its data registers by 52.2 ps at SS behind two such stages, and failed
+#   sign-off's port skew (56.4 ps after the mean, 47.05 allowed);
+# - a port that it lifts gives its valid register only the stages that
+#   the register itself needs (ECO_PORT_VALID_OWN);
+# - core skew through the hierarchy was 100.5 ps at SS against 100 ps,
+#   opened by SRAM read clocks up to 3.6 ps ahead of the earliest top
+#   register, while every write clock lay inside the window: each SRAM
+#   clock pin ahead of the window takes its own stages
+#   (ECO_SRAM_EACH_PIN), and the window is taken to 90 ps, since the
+#   partitions' latest register came 3.9 ps after the round's estimate.
+TOP_ECO4_SETTINGS := $(filter-out ECO_SKEW_GOAL=%,$(TOP_ECO3_SETTINGS)) ECO_SKEW_GOAL=90 \
+                     ECO_SRAM_EACH_PIN=1 ECO_PORT_VALID_OWN=1
+eco4_ROUTE_THREADS := 12
+eco4_SHIFT_CORNERS := slow fast
+$(eval $(call eco_round,eco4,eco3,eco_valid_unlift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO4_SETTINGS)))
+
+TOP_FINAL_VARIANT := eco4
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
 
 top-final:
@@ -216,6 +237,7 @@ top-final:
 	$(MAKE) top-eco
 	$(MAKE) top-eco2
 	$(MAKE) top-eco3
+	$(MAKE) top-eco4
 
 # ----------------------------------------------------------------------------
 # Reports and checks

@@ -439,13 +439,23 @@ foreach gate [get_cells -hierarchical -quiet */u_port_gate/u_icg] {
   if {[llength $pins] != 3} {
     utl::error FLW 78 "ECO: write port $port has [llength $pins] clock pins, not 3"
   }
+  # The valid register hangs on a core-tree leaf of its own, which may come
+  # later than the port's gated clock. With ECO_PORT_VALID_OWN it takes only
+  # the stages that its own arrival needs, up to the port's count (see
+  # eco_valid_unlift.tcl for what the whole count did on the clean build).
+  set counts [list $count $count $count]
+  if {[info exists ::env(ECO_PORT_VALID_OWN)] && $::env(ECO_PORT_VALID_OWN)} {
+    set valid_arrival [get_property [lindex $pins 2] arrival_max_rise]
+    set own [expr {max(0, int(ceil(($low - $valid_arrival) / ($late_derate * $stage_ps))))}]
+    lset counts 2 [expr {min($count, $own)}]
+  }
   # The strobe inverter is a kept cell, which is freed for the edit. A port
   # that can't take all three stages stops the repair.
-  foreach pin $pins {
+  foreach pin $pins pin_count $counts {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    for {set stage 0} {$stage < $count} {incr stage} {
+    for {set stage 0} {$stage < $pin_count} {incr stage} {
       insert_buffer -buffer_cell $stage_cell -load_pins $pin -location [location_of $pin] \
         -buffer_name eco_port_lift -net_name eco_port_lift_net
       incr port_stages

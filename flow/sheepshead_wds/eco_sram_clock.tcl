@@ -13,7 +13,15 @@
 # SRAMs out. Each SRAM whose latest clock pin arrives ahead of the window
 # takes as many buffer stages as it needs, two at most, on its read and
 # write clock pins together, so that both keep their place to each other.
+#
+# With ECO_SRAM_EACH_PIN, each clock pin ahead of the window takes its own
+# stages instead. The two pins sit on nets of their own, and no Liberty arc
+# joins them. On the clean build's third round every SRAM's write clock lay
+# inside the window while read clocks came up to 21.4 ps earlier (slow,
+# underated), and the earliest, u_stage5/u_ram_check's, opened the core
+# window to 100.5 ps at SS (clock_tree check).
 set sram_most_stages 2
+set sram_each_pin [expr {[info exists ::env(ECO_SRAM_EACH_PIN)] && $::env(ECO_SRAM_EACH_PIN)}]
 
 set sram_stages 0
 set sram_lifted {}
@@ -27,12 +35,34 @@ foreach inst [$::block getInsts] {
     utl::error FLW 102 "ECO: SRAM $name has [llength $pins] clock pins, not 2"
   }
   set late 0.0
+  set early_pins {}
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       utl::error FLW 103 "ECO: SRAM pin [get_full_name $pin] has no clock arrival"
     }
     set late [expr {max($late, $arrival)}]
+    if {$arrival < $low} {
+      lappend early_pins [list $pin $arrival]
+    }
+  }
+  if {$sram_each_pin} {
+    foreach entry $early_pins {
+      lassign $entry pin arrival
+      set count [expr {min($sram_most_stages, int(ceil(($low - $arrival) / ($late_derate * $stage_ps))))}]
+      while {$count > 0 && $arrival + $count * $late_derate * $stage_ps > $high} {
+        incr count -1
+      }
+      set added 0
+      for {set stage 0} {$stage < $count} {incr stage} {
+        incr added [try_buffer $stage_cell [list $pin] [location_of $pin] eco_sram_lift]
+      }
+      if {$added > 0} {
+        incr sram_stages $added
+        lappend sram_lifted [format "%s %.1f" [get_full_name $pin] $arrival]
+      }
+    }
+    continue
   }
   if {$late >= $low} {
     continue
@@ -60,6 +90,6 @@ foreach inst [$::block getInsts] {
     lappend sram_lifted [format "%s %.1f" $name $late]
   }
 }
-utl::info FLW 104 [format "ECO: %d SRAM clock stages added on %d SRAMs ahead of %.1f ps (slow, derated): %s" \
+utl::info FLW 104 [format "ECO: %d SRAM clock stages added on %d SRAMs or pins ahead of %.1f ps (slow, derated): %s" \
   $sram_stages [llength $sram_lifted] $low [join $sram_lifted {, }]]
 report_state "after the SRAM clock lift"

@@ -230,7 +230,8 @@ Other targets:
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-routed` | top stages |
 | `make top-eco` | the top's first post-route repair (`flow/sheepshead_wds/eco.tcl`) on a copy of the routed database: `top-eco-repair` up to global routing, then `top-eco-route` |
 | `make top-eco2` | the second repair on the first one's final wires (`flow/sheepshead_wds/eco_final.tcl` and its fragments), routed incrementally, with the north supply straps |
-| `make top-eco3` | the third repair on the second one's final wires, with new nets estimated, long signal and clock wires given repeaters, the late clock leaves moved up, the SRAMs' clock pins lifted and a hold floor on input-port ends; the final top |
+| `make top-eco3` | the third repair on the second one's final wires, with new nets estimated, long signal and clock wires given repeaters, the late clock leaves moved up, the SRAMs' clock pins lifted and a hold floor on input-port ends |
+| `make top-eco4` | the fourth repair on the third one's final wires: the write ports' valid registers lose the clock stages they did not need, each SRAM clock pin ahead of the core window is lifted on its own, and the window is 90 ps; the final top |
 | `make top-outline top-check` | the floorplan check on the configured outline (in CI) and on the final top |
 | `make chan-signoff top-signoff` | a whole sign-off run of one level |
 | `make own-checks` | the project's own checks; `make check-cases` shows each failing on a bad input |
