@@ -133,6 +133,7 @@ $(1)_RESULTS := $$(TOP_WORK)/results/asap7/$$(TOP_NAME)/$(1)
 $(1)_LOGS    := $$(TOP_WORK)/logs/asap7/$$(TOP_NAME)/$(1)
 $(1)_ORFS     = $$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_EARLY_FRAGMENTS="$(3)" ECO_FRAGMENTS="$(4)" ECO_GRID=$(5) $(6)
 $(1)_ROUTE_THREADS ?= $$(TOP_ECO_ROUTE_THREADS)
+$(1)_PINS          ?= $$(TOP_ECO_PINS)
 
 top-$(1)-repair:
 	rm -rf $$($(1)_RESULTS)
@@ -146,7 +147,7 @@ top-$(1)-repair:
 
 top-$(1)-route:
 	rm -f $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_RESULTS)/eco_clear.txt
-	cp $$(TOP_ECO_PINS) $$($(1)_RESULTS)/eco_pins.txt
+	cp $$($(1)_PINS) $$($(1)_RESULTS)/eco_pins.txt
 	$$($(1)_ORFS) RUN_LOG_NAME_STEM=6_0_eco_clear ECO_PHASE=clear RUN_SCRIPT=$$(TOP_ROUND_SCRIPT) run
 	@for attempt in 1 2 3 4; do \
 	  $$($(1)_ORFS) NUM_CORES=$$($(1)_ROUTE_THREADS) RUN_LOG_NAME_STEM=6_0_eco_route ECO_PHASE=route \
@@ -174,7 +175,9 @@ endef
 TOP_ROUND_SCRIPT  := flow/sheepshead_wds/eco_final.tcl
 
 # Pins at which an incremental route of this die has stopped (DRT-1231),
-# whose neighbourhood each round clears before it routes
+# whose neighbourhood a round clears before it routes: rounds 2 and 3 the
+# pin of run top_eco_1, round 4 every pin at which a route of the clean
+# build stopped, all scan pins of u_port_pc1/hold_data registers.
 TOP_ECO_PINS      := flow/sheepshead_wds/eco_pins.txt
 
 # Round 2 repairs hold, slew and the clock on round 1's wires, and adds
@@ -224,8 +227,9 @@ $(eval $(call eco_round,eco3,eco2,,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl 
 #   (ECO_SRAM_EACH_PIN), and the window is taken to 90 ps, since the
 #   partitions' latest register came 3.9 ps after the round's estimate.
 TOP_ECO4_SETTINGS := $(filter-out ECO_SKEW_GOAL=%,$(TOP_ECO3_SETTINGS)) ECO_SKEW_GOAL=90 \
-                     ECO_SRAM_EACH_PIN=1 ECO_PORT_VALID_OWN=1
+                     ECO_SRAM_EACH_PIN=1 ECO_PORT_VALID_OWN=1 ECO_CLOCK_WIRE_TILE=40
 eco4_ROUTE_THREADS := 12
+eco4_PINS          := flow/sheepshead_wds/eco_pins_4.txt
 eco4_SHIFT_CORNERS := slow fast
 $(eval $(call eco_round,eco4,eco3,eco_valid_unlift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO4_SETTINGS)))
 

@@ -7,18 +7,21 @@
 # clean build's second round, buffers that round 1 had put on the ring
 # clock's far leaf groups (eco_ring*) saw 387 to 511 ps at their inputs,
 # at the end of wires from one driver. Any clock pin over the bound gets,
-# with the other slow pins of its net in the same 40 um tile, a strong
-# buffer halfway between the driver and them. The hold repair that
+# with the other slow pins of its net (in the same tile, see below), a
+# strong buffer halfway between the driver and them. The hold repair that
 # follows mends what the new stage moves.
 #
 # The first form took all slow pins of a net as one group. On the clean
 # build's third round the ring clock net clknet_3_5_1_ring_clk had its
 # slow pins 56 to 108 um from the driver in three directions, the one
 # repeater sat 17 um from the driver, and the worst slew rose from 510.9
-# to 553.7 ps. Each branch now gets its own repeater.
+# to 553.7 ps in the session (the routed result met the limit). With
+# ECO_CLOCK_WIRE_TILE, in um, each branch gets its own repeater; without
+# it, round 3 keeps the first form, which is the form that its routed
+# database was made with.
 set clock_wire_bound 290.0
 set clock_wire_reach 30.0
-set clock_wire_tile  40.0
+set clock_wire_tile  [expr {[info exists ::env(ECO_CLOCK_WIRE_TILE)] ? $::env(ECO_CLOCK_WIRE_TILE) : 0.0}]
 
 set_max_transition $clock_wire_bound [current_design]
 with_output_to_variable clock_wire_report {
@@ -46,8 +49,11 @@ foreach line [split $clock_wire_report "\n"] {
   if {[llength $driver] != 1} {
     continue
   }
-  lassign [location_of $pin] x y
-  set tile [list [expr {int($x / $clock_wire_tile)}] [expr {int($y / $clock_wire_tile)}]]
+  set tile {}
+  if {$clock_wire_tile > 0} {
+    lassign [location_of $pin] x y
+    set tile [list [expr {int($x / $clock_wire_tile)}] [expr {int($y / $clock_wire_tile)}]]
+  }
   dict lappend clock_groups [list [get_full_name $net] $tile] $pin
 }
 
