@@ -233,6 +233,21 @@ eco4_PINS          := flow/sheepshead_wds/eco_pins_4.txt
 eco4_SHIFT_CORNERS := slow fast
 $(eval $(call eco_round,eco4,eco3,eco_valid_unlift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO4_SETTINGS)))
 
+# Round 5 repeats round 4 on its wires, for what round 4 left. Core skew
+# through the hierarchy read 105.3 ps at SS: u_stage6/u_ram_low's read
+# clock came 8.5 ps earlier behind its new stage, which sat at the pin and
+# split the long wire from the kept SRAM clock buffer. Sign-off's ir check
+# read 2.30% of VSS drop against 2.25% at u_stage0/u_ram_low's new stage,
+# on the row stub between the west die edge and the SRAM (10.1 mV there
+# before the stage, 16.1 mV with it). So every SRAM lift stage far from
+# its driver is taken off the pin (eco_sram_relift.tcl) and put back
+# beside the driver, as are new ones (ECO_SRAM_LIFT_AT_DRIVER).
+TOP_ECO5_SETTINGS  := $(TOP_ECO4_SETTINGS) ECO_SRAM_LIFT_AT_DRIVER=1
+eco5_ROUTE_THREADS := 12
+eco5_SHIFT_CORNERS := slow fast
+eco5_PINS          := flow/sheepshead_wds/eco_pins_4.txt
+$(eval $(call eco_round,eco5,eco4,eco_valid_unlift.tcl eco_sram_relift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO5_SETTINGS)))
+
 TOP_FINAL_VARIANT := eco4
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
 

@@ -243,3 +243,164 @@ Its cause is not traced.
 
 A whole sign-off run of this database (``make top-signoff``) and the own
 checks on it had not finished at the end of the session.
+
+8 Round 3, whole sign-off run and own checks
+=============================================
+
+The whole sign-off run of round 3's database (``make top-signoff``,
+8 threads) stopped with the session after its first 14 checks, all of
+which passed but slack, which failed only on the pending row that round 3
+had made needless (section 7). The next session ran the rest with
+``signoff run --only`` in a folder of its own, on the same database::
+
+    PASS  bench        23 of 23 items passed, 426 s
+    PASS  coverage     4 of 4 items passed, 457 s
+    PASS  power        12 of 12 items passed, 774 s
+    PASS  exceptions   3 of 3 items passed, 780 s
+    OPEN  clocks       12 of 13 items passed
+            fail port_skew/func/SS/core_clk: 0.056389 ns (at most 0.04705), u_stage1/u_port_pc1/wp_valid$_SDFF_PP0_/CLK at 0.5072, mean 0.4508; 1 of 1762 port registers over
+    PASS  constrained  19 of 19 items passed, 781 s
+    PASS  sdc          31 of 31 items passed, 784 s
+    PASS  macros       11 of 11 items passed, 785 s
+    PASS  gatesim      22 of 22 items passed, 800 s
+    PASS  ir           2 of 2 items passed, 1044 s
+    PASS  routing      6 of 6 items passed, 1217 s
+    PASS  mutants      2 of 2 items passed, 1848 s
+    PASS  drc          3 of 3 items passed, 2204 s
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        1 of 2 items passed, 0 s
+            error die_area_um2: this run measured no figure die_area_um2; ...
+    OPEN  record       0 of 1 items passed, 0 s
+
+The goal's figure comes from the placement check, which the first part
+ran and passed; a run with ``--only`` that leaves placement out can't
+judge it. IR drop reads 1.97% on VSS and 1.59% on VDD (2.25% allowed),
+power 210.0 mW, of which 184.1 mW is the partitions' and SRAMs'. So on
+round 3 every check of the top passes but the one port register's skew,
+and the record, which the top writes once its run passes.
+
+The own timing checks on the same netlist and extraction (``make
+check-clock-tree check-flat-timing check-port-window``, with the
+partition's sign-off run of this build)::
+
+    core_clk     sram            24     441.6     513.5      71.9
+    core_clk     top           6126     445.2     527.2      82.0
+    core_clk     u_chan3       3341     491.8     542.1      50.3
+    core_clk     all          32878     441.6     542.1     100.5  595/100   miss: skew
+    core_clk     all          32878     272.4     354.5      82.1  595/100   ok        (FF)
+
+    func   SS     setup       24.1   u_chan7/u_queue/xbs_dest[1] -> u_crossbar/xbs_grant[7]
+    func   SS     hold        13.4   u_stage6/u_port_pc0/wp_data[54] -> wp_data[822]
+    func   FF     hold         7.3   u_stage7/u_port_pc0/hold_data[110] -> u_stage7/u_port_pc1/wp_check[7] SI
+    shift  FF     hold         7.3   (the same path)
+    flat_timing PASS in both modes at SS and FF
+
+    port_window PASS at SS and FF; spread 12.6 to 36.1 ps at SS, 7.3 to 20.1 ps at FF
+
+Flat timing passes in both modes at both corners: the shift-mode miss of
+run top_eco_3 from ``scan_in[30]`` is gone on this top. Core skew misses
+by 0.5 ps at SS. Its earliest pin is an SRAM read clock,
+u_stage5/u_ram_check's at 441.6 ps, 3.6 ps ahead of the earliest top
+register. Timed in a session of its own (SS, sign-off's extraction, the
+late derate of 1.05 included), every SRAM's write clock lay inside round
+3's window and its read clock up to 21 ps earlier; ``eco_sram_clock.tcl``
+lifts an SRAM only when both pins are early, so it lifted none.
+
+The same session traced the port-skew register. Its clock runs from leaf
+``clkbuf_leaf_20_core_clk`` (490.7 ps, derated) through two BUFx12
+``eco_port_lift`` stages of round 2 to 543.5 ps, while the port's data
+registers, on the port's gated clock, span 489.6 to 491.3 ps. Round 2's
+port lift gives the clock gate, the strobe inverter and the valid
+register the count that the port's earliest data register needs, but the
+valid register hangs on a core-tree leaf that already came later. Three
+ports' valid registers trail their data by 38 to 52 ps so; round 2's
+port stage had driven wp_valid[3] by its inverter alone, 34.8 ps behind
+the data pins even then (FLW-0085).
+
+9 Round 4
+=========
+
+Round 4 (variant eco4, commit 7ca7ea3 with b5916d7's settings, which
+change no script that it ran) repairs round 3's routed top with round 3's
+settings and:
+
+- ``eco_valid_unlift.tcl`` (ahead of pin access, since it removes cells):
+  a write port's valid register that trails the port's latest data
+  register by more than 20 ps (slow, derated) moves up its chain of
+  ``eco_port_lift`` buffers, which are removed;
+- ``ECO_PORT_VALID_OWN=1``: a port that the round lifts gives its valid
+  register only the stages that its own arrival needs;
+- ``ECO_SRAM_EACH_PIN=1``: each SRAM clock pin ahead of the window takes
+  its own stages; rclk and wclk are on separate nets, and the SRAM's
+  Liberty view has no arc between them;
+- ``ECO_SKEW_GOAL=90`` in place of 93, since the partitions' latest
+  register came 3.9 ps after round 3's estimate of the window's end;
+- the nets around all five pins at which a route of this build stopped
+  are cleared before the first attempt (``eco_pins_4.txt``).
+
+The repair session (6 minutes)::
+
+    [INFO FLW-0111] ECO: 4 lift stages removed ahead of 3 valid registers trailing their data by over 20.0 ps:
+        u_stage1/u_port_pc1/wp_valid$_SDFF_PP0_/CLK 543.5 to 493.2 (data up to 491.3);
+        u_stage2/u_port_pc1/wp_valid$_SDFF_PP0_/CLK 526.2 to 501.1 (data up to 485.4);
+        u_stage5/u_port_pc1/wp_valid$_SDFF_PP0_/CLK 518.6 to 492.1 (data up to 480.5)
+    [INFO FLW-0070] ECO: core clock window 476.6-571.1 ps (slow, derated), top registers up to 553.6
+    [INFO FLW-0079] ECO: 12 clock stages added at the write ports
+    [INFO FLW-0071] ECO: 161 clock stages added, earliest top register now 476.7 ps
+    [INFO FLW-0063] ECO: 26 shift-mode hold ends took 26 delay cells
+    [INFO FLW-0104] ECO: 12 SRAM clock stages added on 12 SRAMs or pins ahead of 476.6 ps (slow, derated): (12 read clocks, 463.7 to 474.6 ps)
+    [INFO FLW-0105] ECO: 158 cells on 158 ends from input ports under 20 ps: (u_passthrough/return_stage1 and others, from 10.0 ps)
+    [INFO FLW-0064] ECO: 786 cells new, resized or moved, 1568 nets to route
+
+The window moved 6 ps later than round 3's, as the partitions' clock pins
+are now read on round 3's extracted wires, so it took 161 top clock pins
+that round 3 had left. The input-port hold floor put a cell on 158 ends
+that the hold repair had brought to its 10 ps margin, most of them the
+read-return pass-through's first stage.
+
+The route cleared 798 nets around the five pins and routed in one
+attempt with 3,997, 327, 236, 1 and 0 violations (34 minutes on 12
+threads). The flow's extraction of the result: setup +19.9 ps, hold
++6.1 ps, no pin over the slew or capacitance limits. The whole round took
+46 minutes.
+
+Whole sign-off run of round 4 (``signoff run signoff/sheepshead_wds.toml
+-j 12 --record``, 26 minutes)::
+
+    PASS  slack        45 of 45 items passed, 126 s
+    PASS  electrical   13 of 13 items passed, 126 s
+    PASS  clocks       13 of 13 items passed, 910 s
+    FAIL  ir           1 of 2 items passed, 1118 s
+            fail drop/VSS: 2.2961 % (at most 2.25), 16.1 mV at u_stage0/u_ram_low/eco_sram_lift27992 (7.614, 234.9)
+    PASS  drc          3 of 3 items passed, 1583 s
+    SIGNOFF FAIL sheepshead_wds (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Port skew passes at 23.0 ps (56.4 ps on round 3), setup +19.9 ps at SS,
+hold +4.6 ps at FF and +13.5 ps at SS, clock-pin slew 47.4 ps. The
+``--record`` option wrote the top's row although the run failed; the row
+was not kept. The own checks on it: flat timing passes in both modes at
+SS and FF (worst hold +4.6 ps at FF), the port window passes, and core
+skew reads 105.3 ps at SS (82.1 ps at FF)::
+
+    core_clk     sram            24     436.9     512.3      75.5
+    core_clk     top           6126     452.9     527.7      74.8
+    core_clk     all          32878     436.9     542.1     105.3  595/100   miss: skew
+
+Both misses come from the SRAM lift of this round, which put its
+BUFx12 stage at the SRAM's clock pin:
+
+- The VSS drop. u_stage0/u_ram_low's stage sits at x = 7.2 um on the
+  short row stub between the west die edge and the SRAM. The ir check's
+  voltage table reads 10.1 mV on that stub on round 3 and 16.1 mV with
+  the stage. The VDD worst, 1.72%, is also at a lift stage
+  (u_stage7/u_ram_check's).
+- The skew. Every lifted read clock came about 20 ps later but one:
+  u_stage6/u_ram_low's came 8.5 ps earlier (458.7 ps against 467.2,
+  slow, derated). On round 3 its kept clock buffer
+  ``clock_sram_rclk_u_stage6_u_ram_low_u_sram`` drove 34.9 fF over a
+  long wire (65.7 ps of wire delay, 152 ps of slew at the pin); the new
+  stage at the pin took the pin's load off that wire and made it a
+  repeater.
+
+Round 5 (next section) takes each lift stage off the pin and puts it
+beside the stage's driver.

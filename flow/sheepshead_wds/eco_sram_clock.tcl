@@ -20,8 +20,30 @@
 # inside the window while read clocks came up to 21.4 ps earlier (slow,
 # underated), and the earliest, u_stage5/u_ram_check's, opened the core
 # window to 100.5 ps at SS (clock_tree check).
+#
+# With ECO_SRAM_LIFT_AT_DRIVER as well, a pin's stage goes beside the driver
+# of the pin's net rather than at the pin, and each pin that
+# eco_sram_relift.tcl took a stage from (::sram_relift_pins) gets one stage
+# again, whatever its arrival reads: the removal leaves its net without
+# extracted parasitics. On the clean build's fourth round a stage at the
+# pin put a strong buffer on a weakly fed row stub beside the SRAM.
 set sram_most_stages 2
 set sram_each_pin [expr {[info exists ::env(ECO_SRAM_EACH_PIN)] && $::env(ECO_SRAM_EACH_PIN)}]
+set ::sram_at_driver [expr {[info exists ::env(ECO_SRAM_LIFT_AT_DRIVER)] && $::env(ECO_SRAM_LIFT_AT_DRIVER)}]
+if {![info exists ::sram_relift_pins]} {
+  set ::sram_relift_pins {}
+}
+
+proc sram_lift_location {pin} {
+  if {!$::sram_at_driver} {
+    return [location_of $pin]
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    utl::error FLW 116 "ECO: the net of SRAM pin [get_full_name $pin] has no single driver"
+  }
+  return [location_of $driver]
+}
 
 set sram_stages 0
 set sram_lifted {}
@@ -47,19 +69,32 @@ foreach inst [$::block getInsts] {
     }
   }
   if {$sram_each_pin} {
+    set entries {}
+    foreach pin $pins {
+      if {[get_full_name $pin] in $::sram_relift_pins} {
+        lappend entries [list $pin relift 1]
+      }
+    }
     foreach entry $early_pins {
       lassign $entry pin arrival
+      if {[get_full_name $pin] in $::sram_relift_pins} {
+        continue
+      }
       set count [expr {min($sram_most_stages, int(ceil(($low - $arrival) / ($late_derate * $stage_ps))))}]
       while {$count > 0 && $arrival + $count * $late_derate * $stage_ps > $high} {
         incr count -1
       }
+      lappend entries [list $pin $arrival $count]
+    }
+    foreach entry $entries {
+      lassign $entry pin arrival count
       set added 0
       for {set stage 0} {$stage < $count} {incr stage} {
-        incr added [try_buffer $stage_cell [list $pin] [location_of $pin] eco_sram_lift]
+        incr added [try_buffer $stage_cell [list $pin] [sram_lift_location $pin] eco_sram_lift]
       }
       if {$added > 0} {
         incr sram_stages $added
-        lappend sram_lifted [format "%s %.1f" [get_full_name $pin] $arrival]
+        lappend sram_lifted "[get_full_name $pin] [expr {[string is double -strict $arrival] ? [format %.1f $arrival] : $arrival}]"
       }
     }
     continue
