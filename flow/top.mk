@@ -248,7 +248,7 @@ eco5_SHIFT_CORNERS := slow fast
 eco5_PINS          := flow/sheepshead_wds/eco_pins_4.txt
 $(eval $(call eco_round,eco5,eco4,eco_valid_unlift.tcl eco_sram_relift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO5_SETTINGS)))
 
-TOP_FINAL_VARIANT := eco4
+TOP_FINAL_VARIANT := eco5
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
 
 top-final:
@@ -257,6 +257,7 @@ top-final:
 	$(MAKE) top-eco2
 	$(MAKE) top-eco3
 	$(MAKE) top-eco4
+	$(MAKE) top-eco5
 
 # ----------------------------------------------------------------------------
 # Reports and checks

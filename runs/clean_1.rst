@@ -404,3 +404,62 @@ BUFx12 stage at the SRAM's clock pin:
 
 Round 5 (next section) takes each lift stage off the pin and puts it
 beside the stage's driver.
+
+10 Round 5
+==========
+
+Round 5 (variant eco5, commit bb67f5a) repeats round 4 on its wires with
+two more steps: ``eco_sram_relift.tcl`` removes every SRAM lift stage
+that lies more than 10 um from its driver, and with
+``ECO_SRAM_LIFT_AT_DRIVER=1`` each of those pins, and any new one, takes
+one stage beside the driver of its net, so that the stage drives the long
+wire to the pin rather than the pin alone. The repair session::
+
+    [INFO FLW-0111] ECO: 0 lift stages removed ahead of 0 valid registers trailing their data by over 20.0 ps
+    [INFO FLW-0115] ECO: 12 SRAM lift buffers removed from the pins: (17.8 to 78.5 um from their drivers)
+    [INFO FLW-0070] ECO: core clock window 476.7-571.2 ps (slow, derated), top registers up to 554.1
+    [INFO FLW-0079] ECO: 0 clock stages added at the write ports
+    [INFO FLW-0071] ECO: 5 clock stages added, earliest top register now 476.8 ps
+    [INFO FLW-0063] ECO: 1 shift-mode hold ends took 1 delay cells
+    [INFO FLW-0104] ECO: 13 SRAM clock stages added on 13 SRAMs or pins ahead of 476.7 ps (slow, derated):
+        the 12 read clocks above again, and u_stage1/u_ram_high/u_sram/rclk at 476.3
+    [INFO FLW-0105] ECO: 2 cells on 2 ends from input ports under 20 ps
+    [INFO FLW-0064] ECO: 40 cells new, resized or moved, 78 nets to route
+
+The route cleared the same 798 nets around the five pins and routed in
+one attempt with 2,221, 259, 176, 1 and 0 violations (27 minutes on 12
+threads). The flow's extraction: setup +20.0 ps, hold +7.1 ps, no pin
+over the slew or capacitance limits. The round took 41 minutes.
+
+Whole sign-off run of round 5 (``signoff run signoff/sheepshead_wds.toml
+-j 12 --record``, 28 minutes)::
+
+    PASS  slack        45 of 45 items passed, 131 s
+    PASS  ir           2 of 2 items passed, 841 s
+    PASS  clocks       13 of 13 items passed, 1037 s
+    PASS  drc          3 of 3 items passed, 1644 s
+    figures: ... cell_area_um2=5695.3 wire_length_um=7.7709e+05 power_mw=210.84 period_ns=0.941 setup_slack_ns=0.019962 hold_slack_ns=0.004548 ...
+    SIGNOFF PASS sheepshead_wds: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passes: setup +20.0 ps at SS, hold +4.5 ps at FF (+13.4 ps
+at SS, +7.9 ps in shift mode at FF), IR drop 1.95% on VSS (13.6 mV at
+``clkbuf_leaf_37_core_clk``) and 1.59% on VDD, port skew 23.4 ps at SS
+(47.05 ps allowed), clock-pin slew 47.4 ps at TT, worst slew 283.5 ps
+(``eco_ring25968/A``, 320 ps allowed), no DRC violation. The run wrote
+the top's row into ``runs/signoff.csv``. The own checks on the same
+netlist and extraction (``make check-clock-tree check-flat-timing
+check-port-window``)::
+
+    core_clk     sram            24     444.6     513.2      68.6
+    core_clk     top           6126     452.9     527.5      74.6
+    core_clk     all          32878     444.6     542.2      97.6  595/100   ok       (SS)
+    core_clk     all          32878     275.1     354.5      79.4  595/100   ok       (FF)
+    func   SS     setup       23.2   rdret_in[14] -> u_passthrough/return_stage1[14]
+    func   FF     hold         7.9   u_stage1/read_key[5] -> u_stage1/stg_report_slot[0] SI
+    shift  FF     hold         7.9   (the same path)
+    flat_timing PASS, port_window PASS at SS and FF
+
+Core skew through the hierarchy is 97.6 ps at SS and 79.4 ps at FF, with
+insertion up to 542.2 ps (595 ps allowed). The SRAMs' read clocks now
+come from 444.6 ps, after the top's earliest register at 452.9 ps did
+not move.
