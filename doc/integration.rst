@@ -19,9 +19,12 @@ Interface Specification, and the architecture and floorplan in the
 Sheepshead-WDS Specification.
 
 Figures in these notes that come from the layout name the run that made
-them. The routed top is that of run top_eco_1 (the post-route repair of run
-top_route_2), and the partition that of run chan_route_2. The top is not
-signed off (section 15).
+them. The final top is that of run clean_1 after its fifth post-route
+repair, and the partition that of run clean_1, which equals run
+chan_route_2 in every recorded figure. Both levels are signed off
+(SIGNOFF PASS). Figures that were not measured again on the final top
+still name the earlier top that gave them (runs top_eco_1 to top_eco_3,
+made on run top_route_2); those tops were not signed off.
 
 2 Outline and pins
 ==================
@@ -180,9 +183,12 @@ of run top_eco_1), which is above the 3 mW per SRAM of the requirements, so
 no further SRAM power is added. That figure rests on the SRAM's typical-only
 view (section 14).
 
-The partition measured 0.32% (run chan_route_2). The top measured 2.65% on
-VSS and 2.55% on VDD in run top_eco_1, at a load that still added 3 mW to
-each SRAM's Liberty power (280.5 mW in all, of which 72 mW was that adder).
+The partition measured 0.32% on VDD and 0.29% on VSS (run clean_1). The
+final top measures 1.59% on VDD and 1.95% on VSS against 2.25% (run
+clean_1, repair round 5), so the two levels add up to 1.91% and 2.24%
+against 3% (``make check-ir-sum``). Run top_eco_1 had measured 2.65% on
+VSS and 2.55% on VDD, before the northmost straps, at a load that still
+added 3 mW to each SRAM's Liberty power.
 
 4 Clocks
 ========
@@ -203,13 +209,13 @@ hold on every clock.
      - Source
      - Frequency
      - Insertion, skew
-     - Measured, run top_eco_3
+     - Measured, run clean_1 (repair round 5)
    * - ``core_clk``
      - base-die PLL
      - 1.0625 GHz
      - 595 ps, 100 ps
-     - at SS 421.5 to 530.5 ps, skew 109.0 ps (open), at FF 266.5 to
-       345.6 ps, skew 79.1 ps
+     - at SS 444.6 to 542.2 ps, skew 97.6 ps, at FF 275.1 to 354.5 ps,
+       skew 79.4 ps
    * - ``lane_clk[i]``
      - forwarded with host lane i, any phase
      - 1.0625 GHz
@@ -225,28 +231,28 @@ hold on every clock.
      - ``core_clk``, inverted and delayed at port k
      - 1.0625 GHz
      - window and spread at the pins (section 10)
-     - rising edge 1,035 to 1,078 ps after the launching core edge at SS,
-       806 to 836 ps at FF
+     - early edge 1,078 to 1,123 ps after the launching core edge at SS,
+       830 to 854 ps at FF
 
 The core and lane figures come from ``make check-clock-tree`` on the
-sign-off extraction of run top_eco_1, and the strobe edges from ``make
-check-port-window``.
+sign-off extraction of run clean_1's final top, and the strobe edges from
+``make port-report`` on the same extraction.
 
 4.2 Core clock
 --------------
 
 The budgets of the core-clock ports count from the mean arrival of
 ``core_clk`` at the block's registers, which the sign-off run of run
-top_eco_1 reads as 441 ps at SS, 335 ps at TT and 274 ps at FF. The
+clean_1's final top reads as 456 ps at SS, 346 ps at TT and 283 ps at FF. The
 registers that face these ports outside must be clocked at a matching
 insertion, or the difference comes off the port budget.
 
 Each strobe rises on the falling edge of ``core_clk``. The write-port
 window therefore assumes a high phase of half the period at the
 ``core_clk`` pin, and a high phase that is d ps longer or shorter moves
-every strobe edge by d ps against its data. Run top_eco_1 leaves at least
-31.9 ps of setup and 38.3 ps of hold margin at SS for this and for jitter
-beyond the SDC's uncertainty.
+every strobe edge by d ps against its data. Run clean_1's final top
+leaves at least 66.5 ps of setup and 13.4 ps of hold margin at SS for this
+and for jitter beyond the SDC's uncertainty.
 
 4.3 Lane, ring and scan clocks
 ------------------------------
@@ -454,7 +460,7 @@ whenever ``core_clk`` runs, and ``wp_valid`` marks the half beats.
 The spread is taken within one delay analysis at a time, over the late
 arrivals against the late strobe edge and over the early arrivals against
 the early strobe edge, and the larger counts (Sheepshead-WDS
-Specification, section 9.2). The routed top of run top_eco_3 gives the
+Specification, section 9.2). The final top of run clean_1 gives the
 figures below (``make check-port-window``, all 16 ports), with the
 balanced output stage (``INVx2`` and ``BUFx4`` on every data and check
 pin).
@@ -462,10 +468,10 @@ pin).
 =============================  ==================  ==================
 Item                           SS                  FF
 =============================  ==================  ==================
-Setup margin, worst pin        59.1 ps (port 9)    60.6 ps (port 9)
-Hold margin, worst pin         26.8 ps (port 10)   93.4 ps (port 2)
-Spread of 73 pins              10.5 to 32.7 ps     6.4 to 19.9 ps
-Rise to fall, worst pin        1.1 to 4.6 ps       0.6 to 0.7 ps
+Setup margin, worst pin        66.5 ps (port 8)    74.6 ps (port 8)
+Hold margin, worst pin         13.4 ps (port 12)   87.1 ps (port 13)
+Spread of 73 pins              12.6 to 30.8 ps     7.3 to 18.2 ps
+Rise to fall, worst pin        1.0 to 4.5 ps       0.6 to 0.8 ps
 =============================  ==================  ==================
 
 The window and the spread hold at both corners. ``make port-report``
@@ -570,9 +576,9 @@ paths, as in the partition's views (section 13.3).
 ``make check-handoff`` reads each hand-off SDC into a fresh timing session
 with its netlist and SPEF at SS and FF, the top with the partition's
 netlist and SPEF on every instance. A name that the SDC or the SPEF cannot
-find, or an endpoint without a constraint, fails it. On run top_eco_1 all
-eight sessions passed, with no unmatched name and none of 94,728 top
-endpoints unconstrained. The 16 ``wp_strobe`` outputs are the sources of
+find, or an endpoint without a constraint, fails it. On run clean_1's
+final top all eight sessions passed, with no unmatched name and none of
+94,747 top endpoints unconstrained. The 16 ``wp_strobe`` outputs are the sources of
 their own generated clocks and are not counted as endpoints. It then
 compares the top's views with flat timing on every boundary arc (section
 13.3).
@@ -702,11 +708,13 @@ The top's own views are compared in the same way by ``make
 check-handoff``, with the hand-off SDC less its port delays and driving
 cells. Each output table is read at the SDC's load plus the view pin's own
 capacitance, which is the top's wire to the port and which a parent adds
-to the load. On run top_eco_3 at SS, the clock-to-output of ``rdret_out``,
-``wp_data``, ``wp_check`` and ``wp_valid`` agrees with flat timing within
-2.9 ps. Lane-input hold reads 10.0 to 16.9 ps pessimistic, against a
-bound of 10 ps, because the partition's view writes its lane checks for
-the 25 to 30 ps clock edges above and an ideal data edge.
+to the load. On run clean_1's final top at SS, the clock-to-output of
+``rdret_out``, ``wp_data``, ``wp_check`` and ``wp_valid`` agrees with flat
+timing within 2.7 ps. Lane-input hold reads 9.9 to 16.7 ps pessimistic
+(``lane_data``; ``lane_header`` 10.3 to 14.9 ps, ``lane_valid`` 10.5 to
+13.1 ps), against the check's bound of 10 ps, because the partition's
+view writes its lane checks for the 25 to 30 ps clock edges above and an
+ideal data edge. At FF every group is within its bound.
 
 13.4 Timing with the neighbours joined
 --------------------------------------
@@ -754,18 +762,18 @@ credit        8       ``lane_credit`` into the PHY, on ``core_clk``
 lane_reset    8       reset bound from the PHY's ``lane_rst_n`` (setup only)
 ============  ======  ==============================================================
 
-The routed top of run top_eco_3 gives the figures below.
+The final top of run clean_1 gives the figures below.
 
 =============  ======  ===============  ===============  =======================================
 Interface      Check   SS slack (ps)    FF slack (ps)    Worst pin at SS
 =============  ======  ===============  ===============  =======================================
-tsv_data       setup   59.1             60.6             ``u_tsv_driver9/wp_data[39]`` (port 9)
-tsv_data       hold    26.8             93.4             ``u_tsv_driver10/wp_data[59]`` (port 10)
-lane_input     setup   412.5            467.8            ``u_host_phy1/lane_valid``
-lane_input     hold    64.5             71.0             ``u_host_phy0/lane_data[122]``
-credit         setup   174.6            303.7            ``u_host_phy4/lane_credit``
-credit         hold    121.8            53.4             ``u_host_phy1/lane_credit``
-lane_reset     bound   864.2            897.8            ``u_host_phy4/lane_rst_n``
+tsv_data       setup   66.5             74.6             ``u_tsv_driver8/wp_data[6]`` (port 8)
+tsv_data       hold    13.4             87.1             ``u_tsv_driver12/wp_data[54]`` (port 12)
+lane_input     setup   411.5            467.2            ``u_host_phy3/lane_valid``
+lane_input     hold    64.8             71.1             ``u_host_phy3/lane_data[122]``
+credit         setup   173.0            302.1            ``u_host_phy3/lane_credit``
+credit         hold    118.9            51.7             ``u_host_phy6/lane_credit``
+lane_reset     bound   864.3            897.8            ``u_host_phy7/lane_rst_n``
 =============  ======  ===============  ===============  =======================================
 
 No joined pin is unconstrained at either corner, and the 120 reserved
@@ -808,9 +816,9 @@ every other cell. The figures below rest on it and are estimates:
 15 Open items
 =============
 
-The items below were open at hand-off, as of run top_eco_3. Those that
-sign-off or the project's own checks measure stand in the top's pending
-list with their figures.
+The items below were open at hand-off, as of run clean_1's final top,
+which both sign-off runs pass. Those that the project's own checks
+measure stand in the pending list with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -818,16 +826,14 @@ list with their figures.
 
    * - Item
      - State
-   * - Hold
-     - Setup is met in both modes at every corner, and hold at TT and FF.
-       Hold misses by 0.9 ps at SS on one input, ``cmd_tag[1]``. Flat
-       timing also shows 7.6 ps at FF in shift mode from ``scan_in[30]``.
-   * - Core clock skew
-     - 109.0 ps at SS through the hierarchy against 100 ps, met at FF
-       (79.1 ps). The SRAMs' clock pins come first (section 7).
    * - Lane-input hold of the top's view
-     - Up to 16.9 ps pessimistic against flat timing at SS, from the
-       partition's view (section 13.3)
+     - Up to 16.7 ps pessimistic against flat timing at SS, from the
+       partition's view (section 13.3). The view is safe there, but a
+       parent that times the lane inputs on it reads up to that much
+       less hold margin than flat timing gives.
+   * - Hold margin at FF
+     - +4.5 ps at sign-off on the partition's views, +7.9 ps in flat
+       timing across the hierarchy; both pass.
    * - Rate at a 128-cycle lag
      - About 85% of full rate at WL = 8 (1,693 bursts per 1,000 cycles),
        against full rate in the requirements (Sheepshead-WDS

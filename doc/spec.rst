@@ -403,28 +403,32 @@ at SS (run top_route_2).
 4.6 Clock trees as built
 ------------------------
 
-After routing, three repair rounds moved the core tree on the extracted
-wires. The last (run top_eco_3) lifted 46 early leaves and moved the two
-leaf buffers that served far write-address registers one level up, each
-through a repeater halfway along. ``make check-clock-tree`` on the sign-off
-extraction of that run gives the arrivals below, in ps from the clock pin
-to the register clock pins.
+After routing, five repair rounds moved the core tree on the extracted
+wires (run clean_1). Round 4 gave back the clock stages that round 2 had
+put ahead of three write-port valid registers already later than their
+data, lifted 161 early top leaves with the window taken to 90 ps, and
+lifted each early SRAM read clock on its own. Round 5 moved those SRAM
+stages from the SRAM pins to their drivers, since at the pin one stage
+split a long clock wire and came earlier instead of later, and another sat
+on a weakly fed row stub. ``make check-clock-tree`` on the sign-off
+extraction of the final top gives the arrivals below, in ps from the clock
+pin to the register clock pins.
 
 ==========================  ===========================  ===========================
 Clock, registers            SS                           FF
 ==========================  ===========================  ===========================
-core_clk, SRAMs             421.5 to 498.0               271.3 to 342.4
-core_clk, top               437.0 to 519.4               266.5 to 327.8
-core_clk, partitions        443.5 to 530.5               278.7 to 345.6
-core_clk, whole hierarchy   skew 109.0                   skew 79.1
+core_clk, SRAMs             444.6 to 513.2               288.2 to 349.9
+core_clk, top               452.9 to 527.5               275.1 to 334.9
+core_clk, partitions        453.3 to 542.2               286.3 to 354.5
+core_clk, whole hierarchy   skew 97.6                    skew 79.4
 lane_clk0 to lane_clk7      179.9 to 197.8, skew 18.0    99.1 to 113.8, skew 14.6
 ==========================  ===========================  ===========================
 
-The core insertion meets 595 ps at both corners, and the skew misses 100 ps
-at SS. The SRAMs' clock pins come first, 15.5 ps ahead of the earliest
-register, since the repair lifts registers only. Without them the window
-is 93.5 ps. Every core and ring clock pin is within the 60 ps slew limit
-at TT (worst 50.9 ps). The strobes as built are given in section 9.2.
+The core insertion meets 595 ps and the skew 100 ps at both corners. The
+SRAMs' read clocks still come first, 8.3 ps ahead of the earliest top
+register. Every core and ring clock pin is within the 60 ps slew limit at
+TT (worst 47.4 ps, sign-off's clocks check). The strobes as built are
+given in section 9.2.
 
 5 Flow control and rates
 ========================

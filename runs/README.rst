@@ -169,10 +169,28 @@ own cells, without the partitions and SRAMs.
      - not recorded
    * - clean_1
      - top
-     - repair round 3, sign-off of slack, electrical and clocks
+     - repair round 3, whole sign-off run in two parts (fails port skew)
      - +20.0
      - 0
      - +13.4 at SS, +7.3 at FF (both modes)
      - not recorded
-     - not run
+     - 0
      - not recorded
+   * - clean_1
+     - top
+     - repair round 4, whole sign-off run (fails IR drop on VSS)
+     - +19.9
+     - 0
+     - +13.5 at SS, +4.6 at FF (both modes)
+     - not recorded
+     - 0
+     - 5,692.2
+   * - clean_1
+     - top
+     - repair round 5, whole sign-off run, SIGNOFF PASS
+     - +20.0
+     - 0
+     - +13.4 at SS, +4.5 at FF (both modes)
+     - not recorded
+     - 0
+     - 5,695.3

@@ -10,9 +10,10 @@ Run clean_1: ``make signoff`` from an empty build folder
 =====
 
 ``make signoff`` was started on a fresh checkout of commit 3a2cf67 with an
-empty build folder, on 8 threads (the repair rounds route on 14, 14 and 12,
-as ``flow/top.mk`` sets). It builds the partition to GDS, its views, the
-top to GDS and its three repair rounds, then both whole sign-off runs and
+empty build folder, on 8 threads (the repair rounds route on 14, 14, 12,
+12 and 12, as ``flow/top.mk`` sets). It builds the partition to GDS, its
+views, the top to GDS and its repair rounds (three at that commit, five
+now), then both whole sign-off runs and
 the own checks. The databases of runs chan_route_2 and top_route_2 to
 top_eco_3 were not kept on this machine, so every stage ran afresh.
 
@@ -37,7 +38,18 @@ Round 2     ``eco_boundary: no single cell              9e59ec7: the request
 
 Round 1 ran again from the routed top on commit 8835eac, and round 2 on
 commit 9e59ec7. Round 3 ran on commit 4235967, which adds to it what run
-top_eco_3 and round 2 here left (section 5).
+top_eco_3 and round 2 here left (section 5). Rounds 4 and 5 were added in
+the next session for what round 3's sign-off and round 4's left
+(sections 8 to 10), on commits 7ca7ea3 and bb67f5a. Commit b5916d7 keeps
+each earlier round's scripts and settings as that round ran them, so the
+committed flow gives every stage the inputs with which its database was
+made.
+
+Result: the top after round 5 gives SIGNOFF PASS in its whole sign-off
+run, as the partition does, and every own check passes on it (section
+11). The build ran in parts over two sessions, and took about 7.4 hours
+of flow time before sign-off; a single uninterrupted ``make signoff`` was
+not run.
 
 2 Partition
 ===========
@@ -460,6 +472,51 @@ check-port-window``)::
     flat_timing PASS, port_window PASS at SS and FF
 
 Core skew through the hierarchy is 97.6 ps at SS and 79.4 ps at FF, with
-insertion up to 542.2 ps (595 ps allowed). The SRAMs' read clocks now
-come from 444.6 ps, after the top's earliest register at 452.9 ps did
-not move.
+insertion up to 542.2 ps (595 ps allowed). The earliest clock pins are
+still SRAM read clocks, from 444.6 ps (436.9 ps on round 4, 441.6 ps on
+round 3); the top's earliest register is at 452.9 ps.
+
+11 Own checks and hand-off on the final top
+===========================================
+
+``make own-checks`` on round 5's netlist and sign-off extraction, with
+the partition's sign-off run of this build:
+
+======================  ====================================================
+Check                   Result
+======================  ====================================================
+four_state              PASS
+scan_shift              PASS: 32 chains on the top, 3 on the partition
+slvt_share              PASS: 14.5% partition, 12.2% top, 14.0% of the whole
+util_channels           PASS: 58.2% start utilization, channels 11.84 um
+port_window             PASS at SS and FF: spread 12.6 to 30.8 ps at SS,
+                        setup at least 66.5 ps, hold at least 13.4 ps
+clock_tree              PASS: core skew 97.6 ps at SS, 79.4 ps at FF;
+                        insertion 542.2 ps
+flat_timing             PASS in both modes at SS and FF: setup +23.2 ps at
+                        SS, hold +7.9 ps at FF
+shift_false_path        PASS at both levels
+ir_sum                  PASS: 1.91% VDD, 2.24% VSS against 3%
+lane_clock              PASS: 197.8 ps and 18.0 ps at SS, 113.8 ps and
+                        14.6 ps at FF, every lane
+integration_timing      PASS at SS and FF, no joined pin unconstrained
+top-check               PASS: die 416.00 x 260.00 um
+======================  ====================================================
+
+``make handoff`` rebuilt the hand-off from the final databases, and
+``make port-report`` the window-and-spread report
+(``runs/port_report_clean_1.rst``). ``make check-handoff``: every
+hand-off SDC reads into a fresh session at SS and FF with no unmatched
+name and no unconstrained endpoint (94,747 top endpoints), and the
+comparison of the top's Liberty view with flat timing passes at FF and
+fails at SS on three groups, all pessimistic::
+
+    compare_boundary: group lane_data hold_rising lane_clk   agree  2048 figures, view minus flat  9.9 to 16.7 ps, pessimistic
+    compare_boundary: group lane_header hold_rising lane_clk agree   272 figures, view minus flat 10.3 to 14.9 ps, pessimistic
+    compare_boundary: group lane_valid hold_rising lane_clk  agree    16 figures, view minus flat 10.5 to 13.1 ps, pessimistic
+    compare_boundary FAIL: SS, 3 arc groups out of bounds (optimism 5 ps, functional pessimism 10 ps)
+
+As on run top_eco_3 (10.0 to 16.9 ps), the top's view takes its lane
+checks from the partition's view, which is written for 25 to 30 ps clock
+edges and an ideal data edge. The pending row stays, with this run's
+figures.

@@ -2,7 +2,7 @@
 # port.mk  Write-port window and spread report
 # ============================================================================
 
-PORT_REPORT_RUN      ?= top_eco_2
+PORT_REPORT_RUN      ?= clean_1 (repair round 5)
 PORT_REPORT_FILE     ?= $(CHECKS_WORK)/port_report.rst
 PORT_REPORT_WORK      = $(CHECKS_WORK)/port_report
 
