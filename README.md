@@ -177,8 +177,8 @@ levels, the partition through global placement with its constraint, macro
 and supply checks and the floorplan check, and `signoff run --early` on the
 placed partition and on the top's synthesized netlist. The groups run side
 by side, and each prints its output whole when it ends. On a clean clone
-of commit 2164e31 with an empty HOME it took 542 s, with a repair round
-of the top routing beside it.
+of commit e776ef3 with an empty HOME it took 429 s, with the project's
+own checks running beside it.
 
 Other targets:
 
