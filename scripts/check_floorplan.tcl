@@ -23,7 +23,7 @@ set plan [dict create \
     supply_pins       M6 \
     north             {xbs_* stg_* rel_* cmd_*} \
     south             {lane_valid lane_header* lane_data* lane_credit} \
-    west              {ring_in_*} \
+    west              {ring_in_* scan_in* scan_out*} \
     east              {ring_out_*} \
     orientations      {R0 MY} \
     macro_gap_um      4.0 \

@@ -10,18 +10,24 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
-# Port names that match the glob patterns, as ppl takes them.
-proc chan_ports {patterns} {
+# Port names for ppl. A name with a bracket is compared exactly, because
+# string match reads [0] as a character class. Every entry must name at
+# least one port, so that no constraint is dropped without notice.
+proc chan_ports {entries} {
   set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
+  set ports [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}]
+  foreach entry $entries {
+    if {[string first {[} $entry] >= 0} {
+      set found [lsearch -all -inline -exact $ports $entry]
+    } else {
+      set found [lsearch -all -inline -glob $ports $entry]
     }
+    if {![llength $found]} {
+      error "pins: '$entry' names no port of [[ord::get_db_block] getName]"
+    }
+    lappend names {*}$found
   }
-  return $names
+  return [lsort -unique $names]
 }
 
 # ----------------------------------------------------------------------------
@@ -45,17 +51,20 @@ place_pin -pin_name ring_clk -layer M4 -location [list 0 $middle_y] \
 # ----------------------------------------------------------------------------
 
 set_io_pin_constraint -region top:* -pin_names [chan_ports {
-  xbs_* stg_* rel_* cmd_* core_rst_n scan_mode scan_en scan_in\[0\] scan_out\[0\]
+  xbs_* stg_* rel_* cmd_* core_rst_n scan_mode scan_en
 }]
 
 set_io_pin_constraint -region bottom:* -pin_names [chan_ports {
-  lane_rst_n lane_valid lane_header* lane_data* lane_credit scan_in\[1\] scan_out\[1\]
+  lane_rst_n lane_valid lane_header* lane_data* lane_credit
 }]
 
+# Every scan port of the top lies on the die's west edge, so the chains
+# leave the partition on its west edge too.
 set_io_pin_constraint -region left:* -pin_names [chan_ports {
-  ring_in_* ring_rst_n scan_in\[2\]
+  ring_in_* ring_rst_n
+  scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2]
 }]
 
 set_io_pin_constraint -region right:* -pin_names [chan_ports {
-  ring_out_* scan_out\[2\]
+  ring_out_*
 }]
