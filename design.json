@@ -153,7 +153,8 @@
       "+test=core_reset",
       "+test=lane_reset",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=train_overflow"
     ],
     "timescale": "1ns/1ps"
   },

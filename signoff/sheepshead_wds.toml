@@ -111,6 +111,11 @@ from   = ["u_core_reset.hold_stage2"]
 reason = "core reset state into the ring domain through u_ring_node.u_core_rst_sync, so that a request during a core reset is answered as in reset"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_core_rst_sync.sync_stage2*"]
+reason = "the ring domain's copy of the core reset back into the core domain through u_ring_node.u_core_rst_return, so that the core side takes a request only after the ring side has seen the reset and its end"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_ring_node.reg_write"]
 reason = "frame fields stay still in the ring domain while the request is high, and the core takes them only on the synchronized request"

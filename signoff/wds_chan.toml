@@ -178,7 +178,12 @@ reason = "each reset pin is asserted asynchronously into wds_reset_sync of every
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_buffer.write_gray*"]
-reason = "Gray write pointer of the elastic buffer, which steps by one code per accepted beat and is cleared only while the core side is held"
+reason = "Gray write pointer of the elastic buffer, which steps by one code per beat written and is cleared only while the core side is held"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_buffer.read_gray*"]
+reason = "Gray read pointer of the elastic buffer, a register that steps by one code per read and clears only while the lane side is held; the lane side reads it only to hold back a training beat while an earlier one is unread"
 
 [[crossing]]
 scheme = "qualified"
@@ -199,6 +204,11 @@ reason = "request and acknowledge of the ring handshake, each a level held until
 scheme = "synchroniser"
 from   = ["u_core_reset.hold_stage2"]
 reason = "core reset level, read in the ring domain only to answer a request with the status 'core domain in reset'"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_core_rst_sync.sync_stage2*"]
+reason = "the ring domain's copy of the core reset back into the core domain through u_ring_node.u_core_rst_return, so that the core side takes a request only after the ring side has seen the reset and its end"
 
 [[crossing]]
 scheme = "qualified"

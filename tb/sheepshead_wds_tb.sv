@@ -20,6 +20,9 @@ module sheepshead_wds_tb;
   localparam int  RingTimeout    = 120;
   localparam int  RingResponse   = 40;
   localparam int  FullRateWindow = 1600;
+  // Lane cycles after its last training beat by which a lane has surely
+  // read that beat and seen the read
+  localparam int  StreamClear    = 16;
 
   string  test_name;
   int     seed;
@@ -27,6 +30,7 @@ module sheepshead_wds_tb;
   int     core_high_ps;
   int     core_low_ps;
   int     lane_offset_ps [Lanes];
+  int     lane_stretch_ps [Lanes];
 
   // ==========================================================================
   // Ports
@@ -151,16 +155,31 @@ module sheepshead_wds_tb;
   endtask
 
   // Lane edges sit between 12% and 88% of a core period after the core edge,
-  // so that no lane edge meets a core edge in the same time step.
+  // so that no lane edge meets a core edge in the same time step. A phase
+  // move stretches one high phase, which leaves the falling edge, where the
+  // host drives, a whole low phase ahead of the rising one.
   task automatic run_lane_clock(int lane);
+    int stretch;
     lane_clk[lane] = 0;
     #((core_low_ps + lane_offset_ps[lane]) / 1000.0);
     forever begin
       lane_clk[lane] = 1;
-      #(core_high_ps / 1000.0);
+      stretch = lane_stretch_ps[lane];
+      lane_stretch_ps[lane] = 0;
+      #((core_high_ps + stretch) / 1000.0);
       lane_clk[lane] = 0;
       #(core_low_ps / 1000.0);
     end
+  endtask
+
+  // The lane must be idle while its phase moves.
+  task automatic move_lane_phase(int lane, int percent);
+    int period_ps;
+    int target;
+    period_ps = core_high_ps + core_low_ps;
+    target    = period_ps * percent / 100;
+    lane_stretch_ps[lane] = (target - lane_offset_ps[lane] + period_ps) % period_ps;
+    lane_offset_ps[lane]  = target;
   endtask
 
   task automatic run_ring_clock();
@@ -190,8 +209,10 @@ module sheepshead_wds_tb;
     spread       = name_hash(test_name) + seed * 7919;
     // Even and odd lanes form two phase groups, which keeps the event count
     // and so the run time down. The phases move from run to run.
-    for (int i = 0; i < Lanes; i++)
-      lane_offset_ps[i] = period_ps * (12 + (spread + (i % 2) * 41) % 77) / 100;
+    for (int i = 0; i < Lanes; i++) begin
+      lane_offset_ps[i]  = period_ps * (12 + (spread + (i % 2) * 41) % 77) / 100;
+      lane_stretch_ps[i] = 0;
+    end
     fork
       run_core_clock();
       run_ring_clock();
@@ -442,6 +463,10 @@ module sheepshead_wds_tb;
 
   typedef enum int { LaneDown, LaneUp } lane_state_e;
 
+  // What the host drives for the next rising lane edge. A judged training
+  // beat follows a data beat on an up lane, and may count in TRAIN_ERROR.
+  typedef enum int { PinIdle, PinStream, PinData, PinJudged } pin_kind_e;
+
   wds_burst    send_queue     [Lanes][$];
   wds_burst    unacked        [Lanes][$];
   wds_burst    sending        [Lanes];
@@ -465,6 +490,11 @@ module sheepshead_wds_tb;
   longint      up_gate        [Lanes];
   int          burst_credits  [Lanes];
   int          resent         [Lanes];
+  int          training_plan  [Lanes][$];
+  int          quiet_cycles   [Lanes];
+  pin_kind_e   pin_kind       [Lanes];
+  wds_burst    pin_burst      [Lanes];
+  int          pin_beat       [Lanes];
   longint      grant_edges    [Channels][$];
   longint      completions    [Channels][$];
 
@@ -491,6 +521,10 @@ module sheepshead_wds_tb;
       up_gate[i]         = -1;
       burst_credits[i]   = 0;
       resent[i]          = 0;
+      quiet_cycles[i]    = 0;
+      pin_kind[i]        = PinIdle;
+      pin_burst[i]       = null;
+      pin_beat[i]        = 0;
       valid_drive[i]     = 0;
       header_drive[i]    = '0;
       data_drive[i]      = '0;
@@ -533,17 +567,21 @@ module sheepshead_wds_tb;
   // Inputs change on the falling lane edge and are taken at the next rising one.
   task automatic host_step(int lane);
     longint sample_edge;
+    longint now_ps;
     real    now_ns;
 
     // A cast of $realtime truncates to whole ns in the simulator, so the
     // time goes through a real variable first.
     now_ns      = $realtime;
-    sample_edge = edges_by(longint'(now_ns * 1000.0) + core_low_ps);
+    now_ps      = longint'(now_ns * 1000.0);
+    sample_edge = edges_by(now_ps + core_low_ps);
     if (wp_strobe !== {16{~core_clk}})
       fail($sformatf("wp_strobe %h while core_clk is %b", wp_strobe, core_clk));
     valid_drive[lane]  = 1'b0;
     header_drive[lane] = {$urandom()};
     data_drive[lane]   = {$urandom(), $urandom(), $urandom(), $urandom()};
+    pin_kind[lane]     = PinIdle;
+    quiet_cycles[lane]++;
     if (host_silent[lane])
       return;
 
@@ -555,6 +593,8 @@ module sheepshead_wds_tb;
         fail($sformatf("bench: lane %0d streams training after a data beat", lane));
       valid_drive[lane]  = 1'b1;
       header_drive[lane] = training_header();
+      pin_kind[lane]     = PinStream;
+      quiet_cycles[lane] = 0;
       if (lane_state[lane] == LaneDown)
         training_sent[lane] = 1;
       if (gate_pending[lane] && lane_rst_n[lane] === 1'b1) begin
@@ -572,6 +612,8 @@ module sheepshead_wds_tb;
     if (lane_state[lane] == LaneDown) begin
       valid_drive[lane]   = 1'b1;
       header_drive[lane]  = training_header();
+      pin_kind[lane]      = PinStream;
+      quiet_cycles[lane]  = 0;
       training_sent[lane] = 1;
       return;
     end
@@ -579,6 +621,10 @@ module sheepshead_wds_tb;
       valid_drive[lane]  = 1'b1;
       header_drive[lane] = data_header();
       data_drive[lane]   = sending[lane].data[beat_index[lane]];
+      pin_kind[lane]     = PinData;
+      pin_burst[lane]    = sending[lane];
+      pin_beat[lane]     = beat_index[lane];
+      quiet_cycles[lane] = 0;
       beat_index[lane]++;
       if (beat_index[lane] == 4) begin
         sending[lane].complete = 1;
@@ -587,13 +633,25 @@ module sheepshead_wds_tb;
       end
       return;
     end
-    // Training beats count as errors only after a data beat on an up lane
+
+    // Planned training beats, counted from the last beat driven. No new
+    // burst starts until they are out.
+    if (training_plan[lane].size() > 0) begin
+      if (quiet_cycles[lane] >= training_plan[lane][0]) begin
+        void'(training_plan[lane].pop_front());
+        drive_judged_training(lane);
+      end
+      return;
+    end
+
+    // Training beats count as errors only after a data beat on an up lane.
+    // They keep clear of the training stream, whose last beats the lane may
+    // still be reading.
     if (data_since_up[lane]
-        && (inject_training[lane] || (train_percent > 0 && $urandom_range(0, 999) < train_percent))) begin
+        && (inject_training[lane] || (train_percent > 0 && $urandom_range(0, 999) < train_percent))
+        && now_ps >= stream_last_ps[lane] + StreamClear * (core_high_ps + core_low_ps)) begin
       inject_training[lane] = 0;
-      valid_drive[lane]  = 1'b1;
-      header_drive[lane] = training_header();
-      channel[lane].count(CounterTrainError, sample_edge);
+      drive_judged_training(lane);
       return;
     end
     if (send_queue[lane].size() == 0) begin
@@ -611,9 +669,11 @@ module sheepshead_wds_tb;
       burst.sends++;
       if (burst.sends > 1)
         resent[lane]++;
-      burst.complete = 0;
-      burst.credited = 0;
-      burst.granted  = 0;
+      burst.complete    = 0;
+      burst.credited    = 0;
+      burst.granted     = 0;
+      burst.tracked     = 0;
+      burst.queued_edge = Never;
       unacked[lane].push_back(burst);
       data_since_up[lane] = 1;
       sending[lane]    = burst;
@@ -623,7 +683,18 @@ module sheepshead_wds_tb;
       valid_drive[lane]  = 1'b1;
       header_drive[lane] = header_of(burst);
       data_drive[lane]   = burst.data[0];
+      pin_kind[lane]     = PinData;
+      pin_burst[lane]    = burst;
+      pin_beat[lane]     = 0;
+      quiet_cycles[lane] = 0;
     end
+  endtask
+
+  task automatic drive_judged_training(int lane);
+    valid_drive[lane]  = 1'b1;
+    header_drive[lane] = training_header();
+    pin_kind[lane]     = PinJudged;
+    quiet_cycles[lane] = 0;
   endtask
 
   for (genvar i = 0; i < Lanes; i++) begin : g_host
@@ -648,6 +719,8 @@ module sheepshead_wds_tb;
       send_queue[lane].push_front(unacked[lane][k]);
     unacked[lane].delete();
     sending[lane] = null;
+    training_plan[lane].delete();
+    intake_stop(lane);
     crossbar.flush_lane(lane);
     crossbar.lane_hold(lane, Never);
     note($sformatf("lane %0d down, %0d bursts to resend", lane, send_queue[lane].size()));
@@ -660,6 +733,8 @@ module sheepshead_wds_tb;
       fail($sformatf("lane %0d: lane_credit fell at edge %0d, before a training beat sent after the reset",
                      lane, edge_index));
     lane_state[lane]    = LaneUp;
+    intake_armed[lane]  = 1;
+    intake_stop(lane);
     up_edge[lane]       = edge_index;
     data_since_up[lane] = 0;
     training_left[lane] = TrainingCredits;
@@ -718,6 +793,13 @@ module sheepshead_wds_tb;
     burst.granted     = 1;
     burst.grant_edge  = pulse_edge - GrantToCredit;
     burst.grant_exact = exact;
+
+    // The request register and the grant register follow the last beat's
+    // entry into the lane queue.
+    if (exact && burst.tracked && intake_on[lane] && !intake_unsure[lane]
+        && (burst.queued_edge == Never || burst.grant_edge < burst.queued_edge + 2))
+      fail($sformatf("lane %0d: %s granted at edge %0d, before its last beat can be in the lane queue",
+                     lane, burst.name(), burst.grant_edge));
     if (!exact)
       crossbar.lane_hold(lane, pulse_edge + 40);
     crossbar.granted(burst, burst.grant_edge);
@@ -763,6 +845,226 @@ module sheepshead_wds_tb;
         expect_low[lane] = 0;
     end
   endtask
+
+  // ==========================================================================
+  // Lane intake model
+  // ==========================================================================
+
+  // The core side of each up lane, from the elastic buffer through the
+  // encode stage into the lane queue, run one core edge behind the design.
+  // It gives the edge at which a training beat is read. The lane side sees
+  // that read two to three lane cycles later, and until then discards a new
+  // training beat, which then does not count in TRAIN_ERROR. The model
+  // starts with the first burst after the lane comes up, when the lane queue
+  // is empty, and stops when a reset pin falls.
+
+  typedef enum int { TrainingDropped, TrainingKept, TrainingEither } training_fate_e;
+
+  typedef struct {
+    bit       training;
+    int       record;
+    wds_burst burst;
+    int       beat;
+    longint   visible;
+  } intake_entry_t;
+
+  bit            intake_armed   [Lanes];
+  bit            intake_on      [Lanes];
+  bit            intake_unsure  [Lanes];
+  bit            capture_full   [Lanes];
+  intake_entry_t capture_entry  [Lanes];
+  intake_entry_t intake_buffer  [Lanes][$];
+  bit            encode_full    [Lanes];
+  intake_entry_t encode_entry   [Lanes];
+  wds_burst      intake_queue   [Lanes][$];
+  int            tail_beats     [Lanes];
+  longint        training_read  [Lanes][$];
+  int            training_kept  [Lanes];
+  longint        stream_last_ps [Lanes];
+  longint        judged_last_ps [Lanes];
+
+  initial
+    for (int i = 0; i < Lanes; i++) begin
+      intake_armed[i]   = 0;
+      intake_on[i]      = 0;
+      intake_unsure[i]  = 0;
+      capture_full[i]   = 0;
+      encode_full[i]    = 0;
+      tail_beats[i]     = 0;
+      training_kept[i]  = -1;
+      stream_last_ps[i] = 0;
+      judged_last_ps[i] = 0;
+    end
+
+  function automatic void intake_clear(int lane);
+    intake_buffer[lane].delete();
+    intake_queue[lane].delete();
+    training_read[lane].delete();
+    encode_full[lane]   = 0;
+    tail_beats[lane]    = 0;
+    training_kept[lane] = -1;
+    intake_unsure[lane] = 0;
+  endfunction
+
+  function automatic void intake_stop(int lane);
+    intake_clear(lane);
+    intake_on[lane]    = 0;
+    capture_full[lane] = 0;
+  endfunction
+
+  function automatic longint edge_time_ps(longint edge_index);
+    return core_low_ps + (edge_index - 1) * (core_high_ps + core_low_ps);
+  endfunction
+
+  // Fate of a judged training beat at the pins. The last training beat kept
+  // before it belongs to the training stream, or is one whose read edge the
+  // model knows once it is read.
+  function automatic training_fate_e training_fate(int lane, longint arrival_ps);
+    longint period_ps;
+    longint read_edge;
+    longint read_ps;
+    period_ps = core_high_ps + core_low_ps;
+    if (!intake_on[lane] || intake_unsure[lane])
+      return TrainingEither;
+    if (training_kept[lane] < 0)
+      return arrival_ps >= stream_last_ps[lane] + StreamClear * period_ps ? TrainingKept : TrainingEither;
+    read_edge = training_read[lane][training_kept[lane]];
+    if (read_edge == Never)
+      return TrainingDropped;
+    read_ps = edge_time_ps(read_edge);
+    if (arrival_ps < read_ps + 2 * period_ps)
+      return TrainingDropped;
+    if (arrival_ps >= read_ps + 3 * period_ps)
+      return TrainingKept;
+    return TrainingEither;
+  endfunction
+
+  // A beat taken by the capture registers at one lane edge is written into
+  // the elastic buffer at the next, and the core side can read it at the
+  // third core edge after that write.
+  task automatic intake_lane_edge(int lane);
+    real    now_ns;
+    longint now_ps;
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    if (capture_full[lane]) begin
+      capture_entry[lane].visible = edges_by(now_ps) + 3;
+      intake_buffer[lane].push_back(capture_entry[lane]);
+      capture_full[lane] = 0;
+    end
+
+    case (pin_kind[lane])
+      PinStream:
+        stream_last_ps[lane] = now_ps;
+      PinData: begin
+        if (intake_armed[lane] && pin_beat[lane] == 0) begin
+          intake_clear(lane);
+          intake_armed[lane] = 0;
+          intake_on[lane]    = 1;
+        end
+        if (intake_on[lane]) begin
+          capture_entry[lane] = '{training: 0, record: -1, burst: pin_burst[lane], beat: pin_beat[lane],
+                                  visible: Never};
+          capture_full[lane]  = 1;
+          if (pin_beat[lane] == 0)
+            pin_burst[lane].tracked = 1;
+        end
+      end
+      PinJudged: begin
+        training_fate_e fate;
+        fate = training_fate(lane, now_ps);
+        judged_last_ps[lane] = now_ps;
+        if (fate == TrainingKept) begin
+          training_read[lane].push_back(Never);
+          training_kept[lane] = training_read[lane].size() - 1;
+          capture_entry[lane] = '{training: 1, record: training_kept[lane], burst: null, beat: 0, visible: Never};
+          capture_full[lane]  = 1;
+          channel[lane].count(CounterTrainError, edges_by(now_ps));
+        end else if (fate == TrainingEither) begin
+          intake_unsure[lane] = 1;
+          channel[lane].count_possible(CounterTrainError, edges_by(now_ps));
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  for (genvar i = 0; i < Lanes; i++) begin : g_intake
+    always @(posedge lane_clk[i])
+      if (monitors_on)
+        intake_lane_edge(i);
+  end
+
+  // Core edge n of one lane. The lane queue takes beats while it holds fewer
+  // than three whole bursts, and its head leaves at the credit edge when
+  // granted, or in the cycle after it is whole when its channel is out of
+  // range.
+  function automatic void intake_step(int lane, longint n);
+    int  whole;
+    bit  accept;
+    bit  ready;
+    if (lane_rst_n[lane] !== 1'b1 || core_rst_n !== 1'b1) begin
+      intake_armed[lane] = 0;
+      intake_stop(lane);
+    end
+    if (!intake_on[lane])
+      return;
+
+    // A model that lost step starts again once the lane is empty
+    if (intake_unsure[lane]) begin
+      if (unacked[lane].size() == 0 && sending[lane] == null && training_plan[lane].size() == 0
+          && quiet_cycles[lane] >= StreamClear) begin
+        intake_clear(lane);
+        capture_full[lane]   = 0;
+        if (judged_last_ps[lane] > stream_last_ps[lane])
+          stream_last_ps[lane] = judged_last_ps[lane];
+      end
+      return;
+    end
+
+    whole  = intake_queue[lane].size() - (intake_queue[lane].size() > 0 && tail_beats[lane] < 4 ? 1 : 0);
+    accept = whole != 3;
+    ready  = !encode_full[lane] || accept;
+
+    // Head of the lane queue
+    if (whole > 0) begin
+      wds_burst head;
+      head = intake_queue[lane][0];
+      if (!head.in_range())
+        void'(intake_queue[lane].pop_front());
+      else if (head.credited) begin
+        if (!head.grant_exact || head.credit_edge != n)
+          intake_unsure[lane] = 1;
+        void'(intake_queue[lane].pop_front());
+      end
+    end
+
+    // Encode stage into the lane queue
+    if (encode_full[lane] && accept) begin
+      if (encode_entry[lane].beat == 0) begin
+        intake_queue[lane].push_back(encode_entry[lane].burst);
+        tail_beats[lane] = 1;
+      end else
+        tail_beats[lane]++;
+      if (tail_beats[lane] == 4)
+        encode_entry[lane].burst.queued_edge = n;
+    end
+
+    // Elastic buffer into the encode stage. A training beat is dropped there.
+    if (ready) begin
+      encode_full[lane] = 0;
+      if (intake_buffer[lane].size() > 0 && intake_buffer[lane][0].visible <= n) begin
+        intake_entry_t entry;
+        entry = intake_buffer[lane].pop_front();
+        if (entry.training)
+          training_read[lane][entry.record] = n;
+        else begin
+          encode_entry[lane] = entry;
+          encode_full[lane]  = 1;
+        end
+      end
+    end
+  endfunction
 
   // ==========================================================================
   // Command port and pass-through driver
@@ -877,11 +1179,37 @@ module sheepshead_wds_tb;
     end
   endtask
 
+  // At every core edge after which wp_valid is low, wp_data and wp_check keep
+  // the value they had before it. This holds in and around a core reset,
+  // where the model's view of the ports is paused. Bits that are still
+  // unknown before a port's first load are not compared.
+  logic [71:0] port_before [Ports];
+  bit          port_sampled;
+
+  initial
+    port_sampled = 0;
+
+  task automatic check_port_hold(longint n);
+    for (int k = 0; k < Ports; k++) begin
+      logic [71:0] value;
+      value = {wp_check[8 * k +: 8], wp_data[64 * k +: 64]};
+      if (port_sampled && wp_valid[k] === 1'b0 && value !== port_before[k])
+        for (int b = 0; b < 72; b++)
+          if (!$isunknown(port_before[k][b]) && value[b] !== port_before[k][b])
+            fail($sformatf("write port %0d: wp_data or wp_check loaded at edge %0d with wp_valid low (%h, was %h)",
+                           k, n, value, port_before[k]));
+      port_before[k] = value;
+    end
+    port_sampled = 1;
+  endtask
+
   always @(negedge core_clk) begin
     longint n;
     n = edge_count;
     if (monitors_on) begin
       monitor_credits(n);
+      for (int i = 0; i < Lanes; i++)
+        intake_step(i, n);
       for (int j = 0; j < Channels; j++) begin
         channel[j].step(n);
         if (channel[j].failure != "")
@@ -890,6 +1218,7 @@ module sheepshead_wds_tb;
           fail({"bench made a case the specification leaves open: ", channel[j].ambiguity});
       end
       check_ports(n);
+      check_port_hold(n);
       if (n >= CheckDelay) begin
         string problem;
         problem = crossbar.check(n - CheckDelay, channel);
@@ -1028,7 +1357,7 @@ module sheepshead_wds_tb;
         counter_e kind;
         kind = counter_at(address);
         low  = channel[node].counter_value(kind, low_edge);
-        high = channel[node].counter_value(kind, high_edge);
+        high = channel[node].counter_value(kind, high_edge) + channel[node].possible_value(kind, high_edge);
         if (kind == CounterStale)
           high = high + channel[node].stale_pending(high_edge);
         if (high > CounterMax)
@@ -1930,6 +2259,8 @@ module sheepshead_wds_tb;
     cycles(300);
     stop_traffic();
     drain(3000);
+    port_reset_hold();
+    ring_core_reset();
     read_counters(3);
     ring_read(3, RegLaneStatus);
     finish_run("");
@@ -2241,6 +2572,290 @@ module sheepshead_wds_tb;
   endtask
 
   // ==========================================================================
+  // Core resets timed against releases and ring requests
+  // ==========================================================================
+
+  // The write ports see a reset from the third core edge after the pin falls.
+  task automatic enter_core_reset();
+    for (int i = 0; i < Lanes; i++)
+      reset_window[i] = 1;
+    core_rst_n    = 0;
+    core_in_reset = 1;
+    auto_commands = 0;
+    for (int j = 0; j < Channels; j++) begin
+      planned[j].delete();
+      channel[j].reset(edge_count);
+      for (int k = 0; k < 512; k++)
+        if (key_busy[j][k] != Never)
+          key_busy[j][k] = 0;
+    end
+    scratch_value = '0;
+    crossbar.reset();
+    crossbar.clear_grants(edge_count);
+    crossbar.hold(Never);
+    wp_check_from = edge_count + 3;
+  endtask
+
+  task automatic leave_core_reset(output longint release_at);
+    core_rst_n = 1;
+    release_at = edge_count;
+    for (int i = 0; i < Lanes; i++)
+      release_edge[i] = edge_count;
+    cycles(ResetSettle);
+    core_in_reset = 0;
+    auto_commands = 1;
+    wait_lanes_up(800);
+    crossbar.hold(edge_count + 40);
+  endtask
+
+  // Each write port gets one burst, whose first half beat lies from seven
+  // cycles before the ports see the reset to three cycles after. Ports in
+  // mid-release must hold wp_data and wp_check as wp_valid falls.
+  task automatic port_reset_hold();
+    for (int round = 0; round < 4; round++) begin
+      wds_burst bursts [Ports];
+      longint   fall;
+      longint   release_at;
+      for (int k = 0; k < Ports; k++) begin
+        int lane;
+        lane      = k / 2;
+        bursts[k] = make_burst(lane, lane, k % 2, 0, find_tag(lane, k % 2, 0));
+        bursts[k].with_command = 0;
+        send_queue[lane].push_back(bursts[k]);
+      end
+      foreach (bursts[k])
+        wait_credit(bursts[k], 200);
+
+      // Ports 2j and 2j+1 are five offsets apart, so their commands never
+      // share an edge.
+      fall = edge_count + 60;
+      for (int k = 0; k < Ports; k++) begin
+        int     offset;
+        longint first_half;
+        offset     = (5 * k + 3 * round) % 11 - 7;
+        first_half = fall + 3 + offset;
+        plan_at(k / 2, bursts[k].key(), first_half - channel[k / 2].latency[0] - ReleaseLatency,
+                1, 0, bursts[k].id);
+      end
+      while (edge_count < fall)
+        cycles(1);
+      enter_core_reset();
+      cycles(16 + 2 * round);
+      leave_core_reset(release_at);
+    end
+  endtask
+
+  // Waits a number of ps, moved by 100 ps where the end would meet a core
+  // edge in the same time step.
+  task automatic wait_off_core_edge(int delay_ps);
+    real    now_ns;
+    longint period_ps;
+    longint phase;
+    now_ns    = $realtime;
+    period_ps = core_high_ps + core_low_ps;
+    phase     = (longint'(now_ns * 1000.0) + delay_ps - core_low_ps) % period_ps;
+    if (phase < 50 || phase > period_ps - 50)
+      delay_ps += 100;
+    #(delay_ps / 1000.0);
+  endtask
+
+  // A ring write to WL0 of node 0, then to SCRATCH of the top node. The core
+  // reset pin falls 0 to 9 ns after the ring edge at which that node takes
+  // the request's last byte and stays low for 17 to 30 core cycles. Status
+  // 01 means nothing was written, so the register then reads its reset value.
+  task automatic ring_core_reset();
+    for (int top = 0; top < 2; top++)
+      for (int step = 0; step < 10; step++) begin
+        int          node;
+        logic [7:0]  address;
+        logic [15:0] value;
+        logic [15:0] reset_value;
+        int          width;
+        logic [1:0]  status;
+        logic [1:0]  read_status;
+        logic [15:0] echo;
+        logic [15:0] stored;
+        longint      sent_edge;
+        longint      release_at;
+        bit          seen;
+        bit          read_seen;
+        node        = top ? Channels : 0;
+        address     = top ? 8'(RegScratch) : 8'(RegWl0);
+        value       = top ? 16'hA500 + 16'(step) : 16'd14;
+        reset_value = top ? 16'h0000 : 16'(LatencyReset);
+        width       = 17 + (13 * (top ? 9 - step : step) + 4) / 9;
+
+        // Node 0 takes the last byte at the fourth ring edge, the top node
+        // eight edges later.
+        @(posedge ring_clk);
+        fork
+          ring_access(node, 1, address, value, status, echo, sent_edge, seen);
+          begin
+            repeat (top ? 12 : 4) @(posedge ring_clk);
+            wait_off_core_edge(1000 * step);
+            enter_core_reset();
+            wait_off_core_edge(width * (core_high_ps + core_low_ps));
+            leave_core_reset(release_at);
+          end
+        join
+        if (!seen)
+          fail($sformatf("ring node %0d: no response to the write of %h across a core reset", node, address));
+        if (status != 2'b00 && status != 2'b01)
+          fail($sformatf("ring node %0d: write of %h across a core reset gave status %b", node, address, status));
+
+        while (edge_count < release_at + 100)
+          cycles(1);
+        ring_access(node, 0, address, 16'($urandom()), read_status, stored, sent_edge, read_seen);
+        if (!read_seen || read_status != 2'b00)
+          fail($sformatf("ring node %0d: read of %h after a core reset gave status %b", node, address, read_status));
+        if (status == 2'b01 && stored != reset_value)
+          fail($sformatf("ring node %0d: write of %h to %h answered 01, nothing accessed, but it reads %h",
+                         node, value, address, stored));
+        if (stored != value && stored != reset_value)
+          fail($sformatf("ring node %0d: %h reads %h after a write of %h and a core reset",
+                         node, address, stored, value));
+        note($sformatf("ring node %0d: fall %0d ns after the last byte, %0d cycles low, status %b, reads %h",
+                       node, step, width, status, stored));
+        if (top)
+          scratch_value = stored;
+        else
+          channel[0].latency[0] = stored;
+      end
+  endtask
+
+  task automatic test_port_reset_hold();
+    port_reset_hold();
+    finish_run("");
+  endtask
+
+  task automatic test_ring_core_reset();
+    ring_core_reset();
+    finish_run("");
+  endtask
+
+  // ==========================================================================
+  // Training beats behind a blocked lane
+  // ==========================================================================
+
+  task automatic ring_value(int node, logic [7:0] address, output logic [15:0] value);
+    logic [1:0] status;
+    longint     sent_edge;
+    bit         seen;
+    ring_access(node, 0, address, 16'($urandom()), status, value, sent_edge, seen);
+    if (!seen || status != 2'b00)
+      fail($sformatf("ring node %0d: read of %h gave status %b", node, address, status));
+  endtask
+
+  // Lane p sends five bursts to channel p + 4, whose 32 slots hold bursts of
+  // lane p + 4 that have no command yet, so none is granted. Three bursts
+  // wait in the lane queue, beat 0 of the fourth in the encode stage and the
+  // other seven beats in the elastic buffer. Two training beats four lane
+  // cycles apart follow the fifth burst, or come between the fourth and the
+  // fifth. The first stays unread until commands drain the channel, so the
+  // lane discards the second.
+  task automatic blocked_training(int lane, bit before_last, int gap);
+    int       destination;
+    wds_burst staged [$];
+    wds_burst bursts [$];
+    wds_burst last_sent;
+
+    // Bursts without commands hold every slot
+    destination = lane + 4;
+    for (int k = 0; k < Slots; k++) begin
+      wds_burst burst;
+      burst = make_burst(destination, destination, k % 2, 1, find_tag(destination, k % 2, 1));
+      burst.with_command = 0;
+      send_queue[destination].push_back(burst);
+      staged.push_back(burst);
+    end
+    foreach (staged[k])
+      wait_credit(staged[k], 200);
+
+    // Every credit of the lane, and the training beats
+    if (credits[lane] != TrainingCredits)
+      fail($sformatf("bench: lane %0d holds %0d credits before its bursts", lane, credits[lane]));
+    for (int k = 0; k < TrainingCredits; k++) begin
+      bursts.push_back(make_burst(lane, destination, k % 2, 0, find_tag(destination, k % 2, 0)));
+      if (k < 4 || !before_last)
+        send_queue[lane].push_back(bursts[k]);
+    end
+    last_sent = before_last ? bursts[3] : bursts[4];
+    while (last_sent.first_edge == Never)
+      cycles(1);
+    training_plan[lane].push_back(gap);
+    training_plan[lane].push_back(4);
+    if (before_last)
+      send_queue[lane].push_back(bursts[4]);
+    while (training_plan[lane].size() > 0 || send_queue[lane].size() > 0 || sending[lane] != null)
+      cycles(1);
+    cycles(20);
+    foreach (bursts[k])
+      if (bursts[k].credited)
+        fail($sformatf("bench: %s was granted while channel %0d was full", bursts[k].name(), destination));
+
+    // Commands for the staged bursts free the slots
+    foreach (staged[k])
+      if (plan_command(destination, staged[k].key(), edge_count + 2, staged[k].id) < 0)
+        fail($sformatf("bench: no command edge for %s", staged[k].name()));
+    foreach (bursts[k])
+      wait_credit(bursts[k], 600);
+
+    // The lane goes on
+    bursts.delete();
+    for (int k = 0; k < 3; k++) begin
+      bursts.push_back(make_burst(lane, destination, k % 2, 2, find_tag(destination, k % 2, 2)));
+      send_queue[lane].push_back(bursts[k]);
+    end
+    foreach (bursts[k])
+      wait_credit(bursts[k], 200);
+  endtask
+
+  // Four lanes at a time, in three rounds at different lane clock phases.
+  // Cases 0 to 6 send the training beats 1 to 7 lane cycles after the fifth
+  // burst, cases 7 to 11 between the fourth and the fifth.
+  task automatic test_train_overflow();
+    int even_phase [3];
+    int odd_phase  [3];
+    even_phase = '{30, 80, 55};
+    odd_phase  = '{70, 20, 40};
+    for (int round = 0; round < 3; round++) begin
+      int finished;
+      for (int i = 0; i < Lanes; i++)
+        move_lane_phase(i, i % 2 ? odd_phase[round] : even_phase[round]);
+      cycles(4);
+      finished = 0;
+      for (int p = 0; p < 4; p++)
+        fork
+          automatic int lane = p;
+          automatic int index = 4 * round + p;
+          begin
+            if (index < 7)
+              blocked_training(lane, 0, index + 1);
+            else
+              blocked_training(lane, 1, 2 * (index - 7) % 7 + 1);
+            finished++;
+          end
+        join_none
+      while (finished < 4)
+        cycles(1);
+      drain(2000);
+
+      // One count per case
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [15:0] value;
+        ring_value(lane, RegTrainError, value);
+        if (value != 16'(round + 1))
+          fail($sformatf("lane %0d: TRAIN_ERROR reads %0d after %0d cases of two training beats, expected %0d",
+                         lane, value, round + 1, round + 1));
+      end
+    end
+    for (int lane = 0; lane < Lanes; lane++)
+      if (credits[lane] != TrainingCredits)
+        fail($sformatf("lane %0d: host holds %0d credits after the traffic drained", lane, credits[lane]));
+    finish_run("");
+  endtask
+
+  // ==========================================================================
   // Registers
   // ==========================================================================
 
@@ -2343,6 +2958,9 @@ module sheepshead_wds_tb;
       "lane_reset": test_lane_reset();
       "ring_reset": test_ring_reset();
       "ring":       test_ring();
+      "train_overflow":  test_train_overflow();
+      "port_reset_hold": test_port_reset_hold();
+      "ring_core_reset": test_ring_core_reset();
       default:      fail({"unknown test ", test_name});
     endcase
   end
@@ -2356,7 +2974,10 @@ module sheepshead_wds_tb;
       "random":     limit_us = 40;
       "collide":    limit_us = 40;
       "errors":     limit_us = 45;
-      "core_reset": limit_us = 30;
+      "core_reset": limit_us = 60;
+      "train_overflow":  limit_us = 15;
+      "port_reset_hold": limit_us = 10;
+      "ring_core_reset": limit_us = 30;
       "lane_reset": limit_us = 27;
       default:      limit_us = 18;
     endcase

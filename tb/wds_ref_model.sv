@@ -113,6 +113,8 @@ package wds_ref_model;
     int           sends;
     wds_burst     after;
     longint       not_before;
+    longint       queued_edge;
+    bit           tracked;
 
     function new(int id, int lane, int channel, bit pc, bit [1:0] sid, bit [5:0] tag);
       this.id           = id;
@@ -132,6 +134,8 @@ package wds_ref_model;
       this.sends        = 0;
       this.after        = null;
       this.not_before   = 0;
+      this.queued_edge  = Never;
+      this.tracked      = 0;
     endfunction
 
     function bit [8:0] key();
@@ -211,6 +215,7 @@ package wds_ref_model;
     // The array is sized to a power of two, because Verilator 5.046 loses
     // queue pushes on an array of queues of any other size.
     longint      counter_events [8][$];
+    longint      counter_possible [8][$];
     wds_burst    live [int];
     longint      live_since [int];
     wds_command  arrivals [$];
@@ -239,6 +244,7 @@ package wds_ref_model;
         latency[s] = LatencyReset;
       for (int k = 0; k < CounterKinds; k++) begin
         counter_events[k].delete();
+        counter_possible[k].delete();
         counter_clear[k] = edge_index;
       end
       live.delete();
@@ -274,6 +280,21 @@ package wds_ref_model;
     function void clear_counter(counter_e kind, longint edge_index);
       counter_clear[kind] = edge_index;
       counter_events[kind].delete();
+      counter_possible[kind].delete();
+    endfunction
+
+    // Events that the specification lets the design count or not
+    function void count_possible(counter_e kind, longint edge_index);
+      counter_possible[kind].push_back(edge_index);
+    endfunction
+
+    function int possible_value(counter_e kind, longint upto);
+      int total;
+      total = 0;
+      for (int i = 0; i < counter_possible[kind].size(); i++)
+        if (counter_possible[kind][i] > counter_clear[kind] && counter_possible[kind][i] <= upto)
+          total++;
+      return total;
     endfunction
 
     // Live bursts that may already have been retired add to the stale range.

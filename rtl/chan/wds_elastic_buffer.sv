@@ -27,12 +27,20 @@ module wds_elastic_buffer (
   logic                   ready;
   logic                   held;
   logic                   accept;
+  logic                   write;
+  logic                   training_unread;
+  logic [3:0]             training_position;
+  logic [3:0]             read_sync;
+  logic [3:0]             read_position;
+  logic [3:0]             read_distance;
+  logic                   training_read;
   logic [3:0]             write_gray;
   logic [3:0]             write_binary;
   logic [3:0]             write_next;
   logic [ENTRY_WIDTH-1:0] entry_value [8];
   logic [3:0]             write_sync;
   logic [3:0]             read_count;
+  logic [3:0]             read_next;
   logic [7:0]             read_select;
   logic [ENTRY_WIDTH-1:0] read_entry;
   logic [3:0]             read_gray;
@@ -64,6 +72,7 @@ module wds_elastic_buffer (
   end
 
   assign accept = capture_valid & ready & ~lane_rst & ~hold_lane;
+  assign write  = accept & ~(capture_training & training_unread);
 
   // Write pointer
   assign write_binary[3] = write_gray[3];
@@ -77,10 +86,50 @@ module wds_elastic_buffer (
   always_ff @(posedge lane_clk) begin
     if (hold_lane) begin
       write_gray <= 4'd0;
-    end else if (accept) begin
+    end else if (write) begin
       write_gray <= write_next ^ (write_next >> 1);
     end
   end
+
+  // Read pointer as the lane sees it
+  wds_sync #(
+    .WIDTH (4)
+  ) u_read_sync (
+    .clk (lane_clk),
+    .d   (read_gray),
+    .q   (read_sync)
+  );
+
+  assign read_position[3] = read_sync[3];
+  assign read_position[2] = read_position[3] ^ read_sync[2];
+  assign read_position[1] = read_position[2] ^ read_sync[1];
+  assign read_position[0] = read_position[1] ^ read_sync[0];
+
+  // Credits leave one entry beyond the data beats, so only one training beat
+  // may wait in the buffer. A training beat that arrives before the lane has
+  // seen the previous one read is dropped, because with the lane queue full
+  // the core side cannot take a training beat out from behind the data.
+  always_ff @(posedge lane_clk) begin
+    if (lane_rst || hold_lane) begin
+      training_unread <= 1'b0;
+    end else if (write && capture_training) begin
+      training_unread <= 1'b1;
+    end else if (training_read) begin
+      training_unread <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (write && capture_training) begin
+      training_position <= write_binary;
+    end
+  end
+
+  // A distance of 1 to 4 counts as read. The copy can step two codes in
+  // one lane cycle, and while the beat is unread it trails the position by
+  // at most 10, so a distance of 6 to 15 or 0 means not yet read.
+  assign read_distance = read_position - training_position;
+  assign training_read = (read_distance != 4'd0) & (read_distance <= 4'd4);
 
   // Entries
   for (genvar index = 0; index < 8; index++) begin : g_entry
@@ -89,7 +138,7 @@ module wds_elastic_buffer (
 
     wds_clock_gate u_gate (
       .clk         (lane_clk),
-      .enable      (accept & (write_binary[2:0] == 3'(index))),
+      .enable      (write & (write_binary[2:0] == 3'(index))),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
@@ -120,15 +169,27 @@ module wds_elastic_buffer (
   );
 
   // Read pointer
-  assign read_gray  = read_count ^ (read_count >> 1);
   assign read_valid = ~side_rst & (write_sync != read_gray);
   assign read_fire  = read_valid & read_ready;
+  assign read_next  = read_count + 4'd1;
 
   always_ff @(posedge core_clk) begin
     if (side_rst) begin
       read_count <= 4'd0;
     end else if (read_fire) begin
-      read_count <= read_count + 4'd1;
+      read_count <= read_next;
+    end
+  end
+
+  // The Gray pointer that crosses to the lane side is a register, so the
+  // crossing carries no glitch. It clears on the hold alone, a cycle after
+  // the count on a core reset, so that the lane sees the hold no later than
+  // the jump to zero.
+  always_ff @(posedge core_clk) begin
+    if (side_hold) begin
+      read_gray <= 4'd0;
+    end else if (read_fire) begin
+      read_gray <= read_next ^ (read_next >> 1);
     end
   end
 

@@ -45,6 +45,10 @@ module wds_ring_node (
   logic        core_rst_ring;
   logic        ack_ring;
   logic        req_core;
+  logic        core_rst_return;
+  logic        reset_seen_by_ring;
+  logic        handshake_ready;
+  logic        request_seen_low;
   logic        ack;
   logic [15:0] core_rdata;
   logic        core_missing;
@@ -209,8 +213,36 @@ module wds_ring_node (
     .q   (req_core)
   );
 
+  // A short core reset can end before the ring side sees its copy, and a
+  // request pending when that copy rises is answered as in reset. The core
+  // side therefore waits until the copy has come back high and fallen
+  // again, and then takes only a request that it has seen low since.
+  wds_sync u_core_rst_return (
+    .clk (core_clk),
+    .d   (core_rst_ring),
+    .q   (core_rst_return)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      reset_seen_by_ring <= 1'b0;
+    end else if (core_rst_return) begin
+      reset_seen_by_ring <= 1'b1;
+    end
+  end
+
+  assign handshake_ready = reset_seen_by_ring & ~core_rst_return;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || !handshake_ready) begin
+      request_seen_low <= 1'b0;
+    end else if (!req_core) begin
+      request_seen_low <= 1'b1;
+    end
+  end
+
   // The request fields are ring registers that stay still while req is high.
-  assign reg_access = req_core & ~ack & ~core_rst;
+  assign reg_access = req_core & request_seen_low & ~ack & ~core_rst;
   assign reg_write  = request_write;
   assign reg_addr   = address;
   assign reg_wdata  = data;
@@ -219,7 +251,7 @@ module wds_ring_node (
     if (core_rst) begin
       ack <= 1'b0;
     end else begin
-      ack <= req_core;
+      ack <= req_core & request_seen_low;
     end
   end
 

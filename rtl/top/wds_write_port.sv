@@ -22,6 +22,7 @@ module wds_write_port (
   logic [127:0] hold_data;
   logic [15:0]  hold_check;
   logic         take;
+  logic         load;
   logic         port_clk;
   logic [71:0]  half_beat;
 
@@ -53,10 +54,14 @@ module wds_write_port (
 
   assign take = take_sram | take_low | take_high;
 
-  // Data and check bits hold their last value while the port is idle.
+  // Data and check bits hold their last value while the port is idle. The
+  // steps come from staging registers that clear at the same edge as
+  // wp_valid, so the load is also blocked in reset.
+  assign load = take & ~rst;
+
   wds_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (load),
     .test_enable (scan_en),
     .gclk        (port_clk)
   );
