@@ -23,9 +23,12 @@ export ABC_CLOCK_PERIOD_IN_PS        = 941
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is sized from the cell area with scan flops, once from the
-# synthesized netlist and again after the swap in POST_FLOORPLAN_TCL.
+# The outline is fixed at RTL freeze at 40 x 129.06 um, 58% of the core
+# with scan flops at that time. Without CHAN_HEIGHT_UM it is sized from the
+# cell area with scan flops, once from the synthesized netlist and again
+# after the swap in POST_FLOORPLAN_TCL.
 export CHAN_WIDTH_UM                 = 40
+export CHAN_HEIGHT_UM                = 129.06
 export CHAN_UTILIZATION              = 58
 export PRE_FLOORPLAN_TCL             = $(FLOW_CHAN)/outline.tcl
 export POST_FLOORPLAN_TCL            = $(FLOW_CHAN)/scan_swap.tcl

@@ -44,9 +44,15 @@ set core_sites  [expr {int(($width - 2 * $margin) / $site_w)}]
 set core_width  [expr {$core_sites * $site_w}]
 set utilization [expr {$::env(CHAN_UTILIZATION) / 100.0}]
 
-# An even row count puts a ground rail on both core edges.
-set rows [expr {int(ceil($cell_area / $utilization / $core_width / $row_h))}]
-set rows [expr {$rows + $rows % 2}]
+# An even row count puts a ground rail on both core edges. Once the outline
+# is frozen, CHAN_HEIGHT_UM gives the rows, and the floorplan check holds
+# the start utilization within a point of the plan.
+if {[info exists ::env(CHAN_HEIGHT_UM)] && $::env(CHAN_HEIGHT_UM) ne ""} {
+  set rows [expr {int(round(($::env(CHAN_HEIGHT_UM) - 2 * $margin) / $row_h))}]
+} else {
+  set rows [expr {int(ceil($cell_area / $utilization / $core_width / $row_h))}]
+  set rows [expr {$rows + $rows % 2}]
+}
 set core_height [expr {$rows * $row_h}]
 set height      [expr {$core_height + 2 * $margin}]
 
