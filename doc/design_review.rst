@@ -16,7 +16,9 @@ that they could show with a failing case. Findings R1 to R12 come from that
 round. R13 to R18 were found on a second reading of the corrected plan.
 R19 and R20 come from the review of the plan's revisions after the first
 full pass, which changed the drop split, the SRAM load and the outline and
-restated the write-port spread. Every fault but R1 was fixed in the
+restated the write-port spread. R21 to R23 come from the review of the
+changes to the elastic buffer, the ring node's handshake at a core reset
+and the write port's output register. Every fault but R1 was fixed in the
 Sheepshead-WDS Specification or the Interface Specification, and no
 requirement was eased.
 
@@ -183,6 +185,40 @@ The findings, their fixes and the runs that cover them are listed below.
        floorplan check holds the width at 416 um and the height at 260 um.
      - floorplan check, items ``outline/width`` and ``outline/height``,
        whose case ``case-floorplan-outline`` runs in ``make check-cases``
+   * - R21
+     - Channel j's slots are all held. Lane B1 to B3 fill the lane queue,
+       B4 and B5 follow, and a training beat after B5 would overwrite an
+       unread entry if the encode stage stayed empty while the queue is
+       full, leaving 8 data beats in the buffer. The plan gave the credit
+       split as two bursts of buffer entries.
+     - moderate
+     - The Specification, section 5.1, gives the split as 12 beats in the
+       lane queue, 1 in the encode stage and 7 in the buffer, with the
+       encode stage loading whenever it is empty and training beats
+       dropped as they are read. The eighth entry holds at most one
+       training beat.
+     - bench run ``train_overflow``, which sends two training beats after
+       the fifth burst and between the fourth and fifth
+   * - R22
+     - Two training beats four lane cycles apart behind a full lane queue
+       count once, while the table of requests that meet and the
+       register table said that every training beat after data counts.
+     - minor
+     - Both tables and the first paragraph of the Interface
+       Specification, section 3.2, except a training beat that finds no
+       room.
+     - bench run ``train_overflow``, which reads ``TRAIN_ERROR`` after
+       each round
+   * - R23
+     - A core reset inside a ring reset, or at power-up with the core
+       reset released first, would leave the ring's copy of the core
+       reset low if the ring reset cleared its synchronizer, and the core
+       side would then never take a request.
+     - serious if built so
+     - The stages of ``wds_sync`` have no reset and follow their input in
+       every reset (Specification, section 4.3).
+     - read in the synchronizer's RTL; no bench run puts a core reset
+       inside a ring reset
 
 The findings of the two protocol models, and the rules decided from them,
 are listed in the Sheepshead-WDS Specification, section 10.3.

@@ -102,8 +102,8 @@ corner.
    * - west
      - M4
      - ``ring_in_data``, ``ring_in_valid``, and ``scan_in`` and
-       ``scan_out`` of chains 1 and 2, level with the pins of ``u_chan0``
-       that they feed
+       ``scan_out`` of chains 0, 1 and 2, level with the pins of
+       ``u_chan0`` that they feed
      - y = 8.65 to 88.14
      - as the partition's pins
    * - west
@@ -393,8 +393,9 @@ The host must keep to these rules:
 - After a lane reset the host resends the bursts whose credits it has not
   received.
 - A key (stack ID, pseudo-channel and tag) is not reused for a new burst until
-  the command for the previous burst of that key has been sent. Otherwise the
-  newer burst replaces the older one.
+  the credit of the previous burst of that key has returned and its command
+  has been sent. Otherwise a burst can go to the other burst's command or be
+  replaced before its own command.
 
 ``lane_credit`` is timed on ``core_clk``, so the host PHY must capture it
 on ``core_clk`` or on a clock of known phase to it.
@@ -417,8 +418,8 @@ The command source must keep to these rules:
   its port is dropped and counted in ``OVERLAP``.
 - Full rate needs L + WL + 15 <= 128, with the lag L counted from the start
   of the credit pulse. Longer lags lower the channel's rate. A burst that no
-  command takes within 256 cycles of reaching the table can be retired and
-  counted in ``STALE``.
+  command takes within 256 cycles of the edge at which its report register
+  loads can be retired and counted in ``STALE``.
 
 9 Register ring
 ===============
@@ -437,10 +438,10 @@ Hop count  Node           Addresses     Registers
 
 The fields, access types and reset values are given in the Interface
 Specification, sections 6.2 and 6.3. The ring master keeps one request
-outstanding and waits for its response, which leaves ``ring_out`` within 40
-ring cycles of the request's last byte. A response with status 01 means
-that the core domain was in reset and nothing was accessed, and the request
-can be repeated later. A request in progress when ``ring_rst_n`` is asserted
+outstanding and waits for its response, whose last byte leaves
+``ring_out`` within 40 ring cycles of the request's last byte. A response
+with status 01 means that the core domain was in reset and nothing was
+accessed, and the request can be repeated later. A request in progress when ``ring_rst_n`` is asserted
 gets no response, and the master must send it again after the reset.
 
 10 Write ports and TSV drivers

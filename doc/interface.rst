@@ -35,7 +35,8 @@ Port                   Dir    Width   Clock         Function
 =====================  =====  ======  ============  ==========================================
 core_clk               in     1                     Core clock, 941 ps
 core_rst_n             in     1                     Core reset, active low
-lane_clk               in     8                     Forwarded clock of each host lane
+lane_clk               in     8                     Forwarded clock of each host lane,
+                                                    within 300 ppm of core_clk
 lane_rst_n             in     8                     Reset of each lane, active low
 lane_valid             in     8       lane_clk[i]   Beat present on the lane
 lane_header            in     256     lane_clk[i]   Beat header (section 3.1)
@@ -146,7 +147,7 @@ Bits      Field        Meaning
 A burst is four data beats on consecutive lane cycles. The header of its first
 beat routes the whole burst. The key of a burst is ``{sid, pc, tag}`` (9
 bits). The host reuses a key only after the credit of the previous burst of
-that key has returned.
+that key has returned and its command has been sent.
 
 3.2 Training and credits
 ------------------------
@@ -158,14 +159,27 @@ up, and the lane then returns 5 credits. Beats already in the elastic buffer
 when the reset arrives are discarded, so a training beat sent before the reset
 never raises the lane again. Training beats that follow until the first data beat are
 discarded silently. A training beat after a data beat on a lane that is up is
-discarded and counts in ``TRAIN_ERROR``. It does not change the burst framing.
+discarded and counts in ``TRAIN_ERROR``, unless it finds no room in the
+elastic buffer. It does not change the burst framing.
+
+The elastic buffer holds one training beat at a time. After the first
+training beat that follows a lane reset or a core reset, a training beat
+sampled at the pins before the third lane edge after the core edge that
+reads the last training beat written to the buffer (the fourth if a
+synchronizer resolves late) finds no room. It is discarded at the lane and
+does not count in ``TRAIN_ERROR``. The core side reads the beat at the head
+of the buffer whenever its encode stage is empty or the lane queue takes
+the encode stage's beat, and drops a training beat as it reads it. A
+training beat in the elastic buffer when a lane or core reset asserts may or
+may not count in ``TRAIN_ERROR``.
 
 Credits are pulses of one core cycle. Two pulses always have at least one low
 cycle between them, so a high level of two cycles or more means that the
 lane is down. The host holds one credit per burst, uses one when it sends the
 first beat of a burst, and gets it back as one pulse when the burst's last
-beat has left the lane queue. When the lane goes down the host clears its
-credit count and sends training beats until credits return.
+beat has left the lane queue. The first credit after training follows at
+least one low cycle after the down level. When the lane goes down the host
+clears its credit count and sends training beats until credits return.
 
 Credits that are due are kept in a count and sent one per two cycles. The
 credit of a burst is due at the edge at which its last beat is put on
@@ -176,8 +190,10 @@ credit is due when it is discarded.
 Without contention for its channel, a burst's credit pulse starts at the
 14th rising core edge after the lane clock edge that samples its first beat,
 13 to 14 core cycles later depending on the phase of the two clocks. A
-synchronizer that resolves late can add one cycle. At full rate the host has 20 cycles of credit
-(5 bursts of 4 cycles), so it can take about 6 cycles to reuse a credit.
+synchronizer that resolves late can add one cycle. A discarded burst's
+credit can start before the 14th edge. At full rate the host has 20 cycles
+of credit (5 bursts of 4 cycles), so it can take about 6 cycles to reuse a
+credit.
 
 3.3 Lane queue and crossbar beat
 --------------------------------
@@ -260,7 +276,7 @@ The order of half beats is beat 0 low half, beat 0 high half, beat 1 low half,
 and so on. ``wp_check`` carries the check bits of the half beat on
 ``wp_data``. While ``wp_valid`` is low, ``wp_data`` and ``wp_check`` keep
 their last value. They are not reset and are unknown until the port's first
-half beat.
+half beat. A core reset leaves them at their value from before it.
 
 5.2 Matching
 ------------
@@ -287,8 +303,8 @@ port register and the report register then load at the same edge, and a
 command sampled at edge g+5 is too early for its burst. A command sampled at
 or before the edge at which its burst's report register loads takes any older
 live burst of its key, such as one left live after a miss. A live burst is
-retired as stale 257 to 384 cycles after its report, which bounds the lag
-from the other side.
+retired as stale at an edge 257 to 384 cycles after its report register
+loads, which bounds the lag from the other side.
 
 5.3 Requests that meet
 ----------------------
@@ -310,12 +326,14 @@ Report of a key that already has a live burst      The new burst replaces the ol
                                                    ``REPLACED`` counts.
 Command with no burst at its deadline              Miss (``MISS``). A burst of that key reported later stays
                                                    live for the next command of the key.
-Live burst that no command takes                   Retired 257 to 384 cycles after its report. Its slot is
-                                                   freed and ``STALE`` counts. A lookup or replacement in the
-                                                   cycle of retirement wins over it.
+Live burst that no command takes                   Retired at an edge 257 to 384 cycles after its report
+                                                   register loads. Its slot is freed and ``STALE`` counts.
+                                                   A lookup or replacement in the cycle of retirement wins
+                                                   over it.
 Command whose burst would overlap another on the   Its first half beat would be within 7 cycles of that of a
 same port                                          command still scheduled on the port, matched or waiting,
-                                                   until its last read or its miss.
+                                                   until its last read, or after a miss until the edge of
+                                                   its first read.
                                                    The command is dropped before lookup, counts in
                                                    ``OVERLAP``, and any live burst of its key stays live.
 Two reads on the channel's read port in one cycle  Cannot occur. Pseudo-channel 0 reads on even cycles and 1 on
@@ -323,7 +341,8 @@ Two reads on the channel's read port in one cycle  Cannot occur. Pseudo-channel 
                                                    register in each write port.
 Header channel out of range                        Burst discarded at the head of the lane queue, credit
                                                    returned, ``BAD_CHANNEL`` counts.
-Training beat in mid-traffic                       Discarded, ``TRAIN_ERROR`` counts, framing unchanged.
+Training beat in mid-traffic                       Discarded, framing unchanged. ``TRAIN_ERROR`` counts unless
+                                                   the beat finds no room in the elastic buffer (section 3.2).
 Stored routing tag differs at a staging read       ``TAG_ERROR`` counts. The beat is still sent.
 =================================================  ==============================================================
 
@@ -357,7 +376,8 @@ before it sends another. Bytes are these.
 ====  ==========================================================================
 Byte  Contents
 ====  ==========================================================================
-0     [3:0] hop count, [5:4] kind (01 write, 10 read, 11 response), [7:6] status
+0     [3:0] hop count, [5:4] kind (01 write, 10 read, 11 response), [7:6] status.
+      A request's status bits are ignored and passed on unchanged.
 1     Register address
 2     Data [7:0]
 3     Data [15:8]
@@ -373,8 +393,8 @@ one, and passes responses unchanged. The node of ``u_chan<i>`` is therefore
 reached with hop count ``i`` and the top node with 8. A request with a larger
 hop count leaves ``ring_out`` with its count reduced by 9. While a node's ring
 side is in reset, ``ring_out_valid`` is low and arriving bytes are dropped.
-A response leaves ``ring_out`` within 40 ring cycles of the request's last
-byte at ``ring_in``.
+The last byte of a response leaves ``ring_out`` within 40 ring cycles of
+the request's last byte at ``ring_in``.
 
 ======  ====================================================================
 Status  Meaning
@@ -394,7 +414,8 @@ a clearing write may or may not be counted. A write to a read-only register
 changes nothing and gets status 00. A WL write takes bits [4:0] of the data,
 stores 2 for values below 2, and takes effect for commands sampled after
 its access. A response carries the request's data bytes, except that a read
-that is done carries the register's value.
+that is done carries the register's value. Bits that a register does not
+hold read as 0.
 
 =======  ===========  ======  =======  ============================================
 Address  Name         Access  Reset    Contents
@@ -409,7 +430,8 @@ Address  Name         Access  Reset    Contents
 0x07     REPLACED     wc      0        Live bursts replaced by a newer one of the key
 0x08     STALE        wc      0        Live bursts retired unused
 0x09     BAD_CHANNEL  wc      0        Bursts with a channel out of range
-0x0A     TRAIN_ERROR  wc      0        Training beats on a lane that is up
+0x0A     TRAIN_ERROR  wc      0        Training beats after data on a lane that is
+                                       up, except those with no room (section 3.2)
 0x0B     LANE_STATUS  ro      0        [0] lane up
 0x0C     DEPTH        ro      34       Table entries
 =======  ===========  ======  =======  ============================================
@@ -459,9 +481,9 @@ The effect of each reset alone is given below.
 Reset         Effect
 ============  =====================================================================
 core_rst_n    Empties every table, slot pool, queue, schedule and elastic buffer,
-              discards every staged burst, sets WL0 to WL3 to 8 and the counters
-              to 0, holds every lane's capture side in reset and takes every lane
-              down. Commands are not accepted, ``lane_credit`` is high and
+              discards every staged burst, sets WL0 to WL3 to 8, the counters,
+              SCRATCH and GRANTS to 0, holds every lane's capture side in reset
+              and takes every lane down. Commands are not accepted, ``lane_credit`` is high and
               ``wp_valid`` is low. The pass-through stages are not reset.
 lane_rst_n    A burst of that lane already granted is completed and its credit
               and every other credit due are sent, each followed by a low cycle.

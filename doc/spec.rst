@@ -186,8 +186,9 @@ burst found, or as a waiting entry.
 Any other report goes first to a waiting entry of its key, provided the
 top's report register loads by edge ``T - 2`` of that entry. With none, it
 replaces a live burst of its key in the table, and with none of those it
-takes a new table entry. A waiting entry that has no burst at T is a miss
-and is cleared.
+takes a new table entry. A waiting entry that has no burst by T-2 is a
+miss. It is cleared at the edge of its first read, T+1 or T+2, and blocks
+its port until then.
 
 The read sequencer of each pseudo-channel issues the first read at T+1 or
 T+2, on even cycles for pseudo-channel 0 and odd cycles for pseudo-channel
@@ -268,10 +269,15 @@ Crossing                 Scheme
 =======================  ===================================================================
 lane to core             Elastic buffer of 8 entries. The Gray write pointer passes through
                          ``wds_sync``, and an entry is read only once that pointer shows it.
-core to lane             Gray read pointer of the elastic buffer through ``wds_sync``
+core to lane             Registered Gray read pointer of the elastic buffer through
+                         ``wds_sync``. The lane side uses it only to hold back a training
+                         beat while an earlier one is unread.
+core to lane and back    Hold request of the elastic buffer through ``wds_sync``, and its
+                         acknowledge once the write pointer is clear
 ring to core and back    Request and acknowledge handshake through ``wds_sync``, with the
                          address and data held stable while the request is high
-core reset to ring       Core reset level through ``wds_sync`` in each ring node
+core reset to ring       Core reset level through ``wds_sync`` in each ring node, and the
+                         ring's copy back to the core domain through a second ``wds_sync``
 reset pins               ``wds_reset_sync`` per domain and level
 =======================  ===================================================================
 
@@ -286,9 +292,10 @@ them, so the logic sees both the assertion and the release on edges of its
 own clock. This keeps a lane reset from arriving in the middle of a cycle of
 running core logic. The output asserts at the second and releases at the
 fourth rising edge after the pin changes, and the first command or ring
-byte is taken at the fifth. All other flops have synchronous active-high
-reset from a synchronizer output, because no ASAP7 scan flop has an
-asynchronous reset. While ``scan_mode`` is high the synchronizers are
+byte is taken at the fifth. All other flops but the two stages of each
+``wds_sync`` have synchronous active-high reset from a synchronizer output,
+because no ASAP7 scan flop has an asynchronous reset. The ``wds_sync``
+stages have no reset and follow their input in every reset. While ``scan_mode`` is high the synchronizers are
 bypassed.
 
 The core and lane resets each reach the other side of the elastic buffer
@@ -344,7 +351,20 @@ registers and raises a request level, which reaches the core domain through
 sees the request and raises the acknowledge, which crosses back. The node
 then sends the response. A request that arrives while the node's copy of the
 core reset is asserted, or that is still pending when it asserts, gets
-status 01 and no access.
+status 01 and no access. The node's copy is the core domain's reset through
+a two-flop synchronizer on ``ring_clk``. It asserts and releases at the
+second or third rising ring edge after the core domain's reset changes, so
+it can rise after a short core reset has ended.
+
+For that reason the copy also returns to the core domain through
+``wds_sync``. After a core reset the core side takes a request only once
+it has seen the returned copy high after the reset ended and then low, and
+only after it has seen the request low since the returned copy fell. This
+relies on the minimum core reset of 16 core cycles (15.06 ns) being longer
+than one ring period and three core cycles (12.82 ns), so that the ring
+always sees a core reset. An access done just before a core reset and
+answered 01 is undone by the reset, because every register on the ring
+returns to its reset value.
 
 A ring reset clears the frame logic but not the core side of the handshake.
 A write whose request has already crossed can therefore be performed while
@@ -437,8 +457,12 @@ given in section 9.2.
 ---------------------
 
 A lane accepts one burst every four cycles, which is 17 GB/s at 1.0625 GHz.
-Credits are counted per burst, and a lane returns 5 after training, for two
-bursts of elastic-buffer entries and three of lane-queue entries. The credit
+Credits are counted per burst, and a lane returns 5 after training. Their
+20 beats fit 12 in the lane queue, 1 in the encode stage and 7 in the
+elastic buffer, because the encode stage takes a beat whenever it is empty,
+also while the lane queue is full. A training beat is dropped when it is
+read and never enters the encode stage. The buffer's eighth entry holds at
+most one training beat (Interface Specification, section 3.2). The credit
 loop takes 13 to 15 cycles without contention and 5 credits cover 20 cycles,
 so the host has about 6 cycles to reuse a credit at full rate.
 

@@ -1321,9 +1321,9 @@ module sheepshead_wds_tb;
       fail($sformatf("ring node %0d: response byte 0 is %h", node, frame.bytes[0]));
     if (frame.bytes[1] != address)
       fail($sformatf("ring node %0d: response address %h, expected %h", node, frame.bytes[1], address));
-    if (frame.start > start + 3 + RingResponse)
-      fail($sformatf("ring node %0d: response %0d ring cycles after the request's last byte",
-                     node, frame.start - start - 3));
+    if (frame.start + 3 > start + 3 + RingResponse)
+      fail($sformatf("ring node %0d: response's last byte %0d ring cycles after the request's last byte",
+                     node, frame.start - start));
     status    = frame.bytes[0][7:6];
     read_data = {frame.bytes[3], frame.bytes[2]};
 
