@@ -112,7 +112,7 @@ reason = "core reset state into the ring domain through u_ring_node.u_core_rst_s
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.u_core_rst_sync.sync_stage2*"]
+from   = ["u_ring_node.u_core_rst_sync.q"]
 reason = "the ring domain's copy of the core reset back into the core domain through u_ring_node.u_core_rst_return, so that the core side takes a request only after the ring side has seen the reset and its end"
 
 [[crossing]]
