@@ -104,7 +104,7 @@ corner.
      - ``ring_in_data``, ``ring_in_valid``, and ``scan_in`` and
        ``scan_out`` of chains 0, 1 and 2, level with the pins of
        ``u_chan0`` that they feed
-     - y = 8.65 to 88.14
+     - y = 10.00 to 131.82 (placed top of run mend_1)
      - as the partition's pins
    * - west
      - M4
@@ -114,7 +114,8 @@ corner.
      - y = 134.36 to 201.85
      - 0.912
 
-The positions were read from the routed database of run top_eco_1. The
+The positions were read from the routed database of run top_eco_1, except
+where a row names run mend_1, whose partition moved its scan pins. The
 pins are placed by the floorplan script from the partition row, so they
 move only if the partition's outline or pins change.
 

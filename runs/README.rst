@@ -194,3 +194,21 @@ own cells, without the partitions and SRAMs.
      - not recorded
      - 0
      - 5,695.3
+   * - mend_1
+     - wds_chan
+     - route, sign-off, mended RTL from a clean checkout
+     - +16.2
+     - 0
+     - 5.3
+     - none
+     - 0
+     - 3,158.4
+   * - mend_1
+     - top
+     - clock tree (slacks, flow's estimate) and global route (overflow); detailed route running
+     - +19.2
+     - not recorded
+     - +13.1
+     - 0 (14.56%)
+     - not run
+     - not recorded

@@ -20,16 +20,16 @@ wds_chan,bench_cycles,4504
 wds_chan,bench_write_bursts_per_kcycle,2000
 wds_chan,bench_write_bursts_per_kcycle_bound,2000
 wds_chan,bench_write_bursts_per_kcycle_lag128,1693
-wds_chan,cell_area_um2,3144.07
+wds_chan,cell_area_um2,3158.42
 wds_chan,core_area_um2,4975.86
 wds_chan,die_area_um2,5162.4
-wds_chan,excepted_endpoints,5336
+wds_chan,excepted_endpoints,5367
 wds_chan,exceptions,17
-wds_chan,hold_slack_ns,0.010604
+wds_chan,hold_slack_ns,0.005316
 wds_chan,max_delays_ns,0.941
 wds_chan,period_ns,0.941
-wds_chan,power_mw,5.42104
-wds_chan,setup_slack_ns,0.012485
-wds_chan,synth_cells,15409
-wds_chan,timed_endpoints,14503
-wds_chan,wire_length_um,106521
+wds_chan,power_mw,5.53222
+wds_chan,setup_slack_ns,0.016158
+wds_chan,synth_cells,15515
+wds_chan,timed_endpoints,14556
+wds_chan,wire_length_um,105051

@@ -21,32 +21,23 @@ ASAP7 as eight hardened channel partitions (`wds_chan`) under the top
 The picture is the final top of run clean_1 (repair round 5), made by
 `make layout-picture`.
 
-**Status: both levels signed off.** A `make signoff` from an empty build
-folder (run clean_1, `runs/clean_1.rst`) built the partition, its views
-and the top from RTL to GDS, and the top through five repair rounds after
-routing. The partition's whole sign-off run and the top's give SIGNOFF
-PASS, and each level's row is recorded in `runs/signoff.csv`. Every
-check of `make own-checks` passes on the final top, and the hand-off was
-rebuilt from it (`make handoff`). The figures below come from that build;
-the top's sign-off row was recorded in commit 8f4b1e6.
+**Status: release 1.1 is signed off; the mended design is not yet.**
+Release 1.1 (tag `v1.1`, commit b0aef61) passed sign-off at both levels
+on the databases of run clean_1 (`runs/clean_1.rst`). Since then three RTL
+defects and the partition's scan pin script have been mended, each with a
+test that fails before the mend (commits ca82a08 and 49351c6), and the
+partition outline is held at its frozen 40 x 129.06 um (e423a64). Run
+mend_1 (`runs/mend_1.rst`) builds the mended design from RTL in a clean
+checkout. Its partition passes its whole sign-off run (SIGNOFF PASS, 25
+checks, row recorded in `runs/signoff.csv`). Its top was in detailed
+routing, with no global-route overflow, when this README was written;
+its five repair rounds, its sign-off run and the own checks on it have
+not run.
 
-The build did not run through in one go. It ran over two working
-sessions, each step going on from the saved databases of the one before: it
-stopped in repair rounds 1 and 2 on a load and a cell name that the
-earlier databases did not have (fixed in commits 8835eac and 9e59ec7),
-and rounds 4 and 5 were added for what round 3's sign-off and round 4's
-left (port skew of one write-port valid register, core skew through the
-hierarchy, and an IR miss from round 4's own SRAM clock stages). Each
-stage's database was made with the scripts and settings that the
-committed flow gives that stage; the settings that the later rounds
-added are off in the rounds before. A single uninterrupted `make
-signoff` takes about 8.5 hours on this machine (the partition, its
-views and the top to GDS 115 minutes; repair rounds 46, 105, 90, 46 and
-41 minutes, rounds 2 and 3 with two route retries each; sign-off of both
-levels about an hour, by the logs' times), and has not been run. The
-hand-off check (`make check-handoff`) misses its own 10 ps bound on the
-top's view's lane-input hold, which is pessimistic (below), and full rate
-at a command lag of 128 stays open.
+The figures in the table below are those of run clean_1, on the RTL of
+release 1.1, except where a row names run mend_1. The block at this
+commit is signed off only when run mend_1's top passes its whole
+sign-off run.
 
 ## Targets and measured results
 
@@ -54,8 +45,10 @@ The top's figures below come from the whole sign-off run of run clean_1's
 final top (repair round 5, variant eco5) and the own checks on its
 netlist and parasitics, made in the session that entered them, with the
 scripts of commit bb67f5a (round 5) on the databases of the rounds
-before. The partition's figures come from its whole sign-off run in the
-same build, which equals run chan_route_2's recorded row in every figure.
+before, on the RTL of release 1.1. The partition's figures come from its
+whole sign-off run in run mend_1, on commit e423a64 with the crossing
+names of commit a02dd8c (the RTL is that of commit 49351c6).
+The IR sum of both levels and the flat timing rows are run clean_1's.
 Each row names the run that gave it, recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
@@ -65,13 +58,13 @@ Each row names the run that gave it, recorded under `runs/`.
 | Full rate at a command lag of 128 (32 outstanding) | full rate | 1693 (84.7%), open | bench lag128 |
 | Release latency beyond WL | 5 cycles or fewer | 5 | every bench run |
 | Pass-through stages | exactly 2 | 2 | bench core_reset |
-| Coverage of lines and branches | 90% | 675 of 675 lines, 277 of 277 branches, 2 points excluded with a reason | sign-off coverage |
+| Coverage of lines and branches | 90% | 100% of lines and of branches, 2 points excluded with a reason | mend_1, sign-off coverage of the partition |
 | Mutants caught | sign-off bars | the mutants check passes at both levels; its survivors are named in each run's report and discussed in the specification, section 11 | sign-off mutants |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, row recorded in `runs/signoff.csv`; the clean build's run equals the row in every figure | chan_route_2, clean_1 |
-| Partition setup and hold, sign-off extraction | not negative | +12.5 ps at SS, +10.6 ps at FF | chan_route_2, clean_1 |
-| Partition IR drop | 0.75% | 0.32% VDD, 0.29% VSS | clean_1, `make check-ir-sum` |
-| Partition cells | about 20,000 (limit 40,000) | 17,504 placed | chan_route_2, clean_1 |
-| Partition start utilization | 58% | 58.2% | clean_1, `make check-util-channels` |
+| Partition sign-off, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed, row recorded in `runs/signoff.csv` | mend_1 |
+| Partition setup and hold, sign-off extraction | not negative | +16.2 ps at SS; hold +12.4 ps at FF in func, +5.3 ps at FF in shift | mend_1 |
+| Partition IR drop | 0.75% | 0.27% VDD, 0.23% VSS | mend_1 |
+| Partition cells | about 20,000 (limit 40,000) | 17,698 placed | mend_1 |
+| Partition start utilization | 58% | 58.1% | mend_1, floorplan check |
 | Channels between partitions | 12 um or less | 11.84 um | clean_1, `make check-util-channels` |
 | Die outline | 416 x 260 um, 108,160 um2 | 416 x 260 um, held by the die-area goal and the floorplan check | clean_1 round 5, `make top-check` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, row recorded in `runs/signoff.csv` | clean_1 round 5 |
@@ -106,6 +99,11 @@ change, since every remaining miss lies in the layout, the clock trees or
 the supply grid. From this commit on, a change under `rtl/` needs a reason
 from a report, a review finding or a failing test, named in its commit
 message. Testbench changes after the freeze are listed in `git log tb/`.
+Commit 49351c6 changed the RTL after the freeze for three defects found
+by verification against the interface specification (training beats
+after data overflowing the elastic buffer, a ring write across a short
+core reset answered 01 but done, and write-port data loaded once more at
+a core reset). Its commit message names the failing test of each.
 
 ## Outline
 
@@ -119,7 +117,8 @@ Specification, section 6.1).
 
 Closed: the specification, the interface specification and the design
 review table; the two protocol models (`make model`); the reference model
-and the self-checking testbench; the full-size RTL of both levels, frozen;
+and the self-checking testbench; the full-size RTL of both levels,
+frozen, with three defects mended after the freeze and a test for each;
 the constraints of both levels in both modes, with a proof behind the
 shift-mode false paths; the partition through routing to GDS with its
 views and a whole sign-off run that passes; the top routed to GDS and
@@ -133,6 +132,20 @@ from the final top; the project's own checks, each seen to fail on a bad
 input; CI on a clean checkout.
 
 Open, with its figure in `signoff/pending` where a check measures it:
+
+- Sign-off of the mended design. Run mend_1 builds it from RTL (above);
+  the top's layout and its repair rounds had not finished when this
+  README was written, so the top is signed off only on release 1.1's RTL.
+- The bench's own 40 s bound on all runs together (`make bench`). On this
+  machine, with a flow run beside it, the runs take 57 to 63 s, 18 to 21 s
+  of it in run `ring`; the runs of release 1.1 took about 54 s under the
+  same load. Sign-off's bench, coverage and mutants checks pass.
+- The bench runs every lane clock at the core clock's frequency with a
+  fixed phase, moved only by stretched single cycles. A drift within the
+  300 ppm that the interface allows is not simulated.
+- Two core resets less than about two ring cycles apart were not
+  analysed for the ring node's handshake, and no bench run puts a core
+  reset inside a ring reset.
 
 - The hand-off check of the top's Liberty view against flat timing
   (`make check-handoff`). Every hand-off SDC reads cleanly with no
@@ -177,8 +190,9 @@ levels, the partition through global placement with its constraint, macro
 and supply checks and the floorplan check, and `signoff run --early` on the
 placed partition and on the top's synthesized netlist. The groups run side
 by side, and each prints its output whole when it ends. On a clean clone
-of commit e776ef3 with an empty HOME it took 429 s, with the project's
-own checks running beside it.
+of commit a02dd8c with an empty HOME it took 21 min 0 s, with a layout
+run and a whole sign-off run beside it on the same 15 cores (429 s on
+commit e776ef3 beside the own checks alone).
 
 Other targets:
 
