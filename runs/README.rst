@@ -205,10 +205,10 @@ own cells, without the partitions and SRAMs.
      - 3,158.4
    * - mend_1
      - top
-     - clock tree (slacks, flow's estimate) and global route (overflow); detailed route running
-     - +19.2
-     - not recorded
-     - +13.1
+     - repair round 1, sign-off's slack, clocks, electrical, power and ir checks; round 2 routing
+     - +22.6
+     - 0
+     - -73.5 (16 endpoints)
      - 0 (14.56%)
      - not run
      - not recorded

@@ -29,10 +29,15 @@ test that fails before the mend (commits ca82a08 and 49351c6), and the
 partition outline is held at its frozen 40 x 129.06 um (e423a64). Run
 mend_1 (`runs/mend_1.rst`) builds the mended design from RTL in a clean
 checkout. Its partition passes its whole sign-off run (SIGNOFF PASS, 25
-checks, row recorded in `runs/signoff.csv`). Its top was in detailed
-routing, with no global-route overflow, when this README was written;
-its five repair rounds, its sign-off run and the own checks on it have
-not run.
+checks, row recorded in `runs/signoff.csv`) and its own scan-shift,
+shift false-path and four-state checks. Its top is routed with no
+violation and has been through repair round 1 of five; round 2 was in
+its second route attempt when this README was written. Round 1's
+timing, power and drop checks still miss hold (-73.5 ps at FF, 16
+endpoints), slew on two ring-clock pins, clock-pin slew, port skew and
+VSS drop (2.28% against 2.25%), each of a kind that a later round was
+written for. Rounds 3 to 5, the top's whole sign-off run and the own
+checks on the top have not run.
 
 The figures in the table below are those of run clean_1, on the RTL of
 release 1.1, except where a row names run mend_1. The block at this
@@ -134,8 +139,9 @@ input; CI on a clean checkout.
 Open, with its figure in `signoff/pending` where a check measures it:
 
 - Sign-off of the mended design. Run mend_1 builds it from RTL (above);
-  the top's layout and its repair rounds had not finished when this
-  README was written, so the top is signed off only on release 1.1's RTL.
+  the top has been through one of its five repair rounds, so the top is
+  signed off only on release 1.1's RTL. Once round 2's database exists,
+  `make top-eco3 top-eco4 top-eco5` goes on from it.
 - The bench's own 40 s bound on all runs together (`make bench`). On this
   machine, with a flow run beside it, the runs take 57 to 63 s, 18 to 21 s
   of it in run `ring`; the runs of release 1.1 took about 54 s under the
@@ -143,9 +149,13 @@ Open, with its figure in `signoff/pending` where a check measures it:
 - The bench runs every lane clock at the core clock's frequency with a
   fixed phase, moved only by stretched single cycles. A drift within the
   300 ppm that the interface allows is not simulated.
-- Two core resets less than about two ring cycles apart were not
-  analysed for the ring node's handshake, and no bench run puts a core
-  reset inside a ring reset.
+- Two core resets less than about two ring cycles apart are not
+  simulated. Read in the ring node's RTL: the ring's copy of a core reset
+  falls no earlier than one ring cycle after the core side's reset has
+  ended, so the returned copy is high at core edges after the last of
+  the two resets, and the core side waits for it to fall again, whatever
+  the gap.
+  No bench run puts a core reset inside a ring reset.
 
 - The hand-off check of the top's Liberty view against flat timing
   (`make check-handoff`). Every hand-off SDC reads cleanly with no
