@@ -205,7 +205,7 @@ own cells, without the partitions and SRAMs.
      - 3,158.4
    * - mend_1
      - top
-     - repair round 1, sign-off's slack, clocks, electrical, power and ir checks; round 2 routing
+     - repair round 1, sign-off's slack, clocks, electrical, power and ir checks; round 2 routed, hold -14.5 ps on the flow's extraction, not judged by sign-off
      - +22.6
      - 0
      - -73.5 (16 endpoints)

@@ -184,8 +184,14 @@ violations in its first two passes) at a pin without an access point::
 
 This is a scan pin of a u_port_pc1/hold_data register again, like every
 such stop listed in runs/clean_1.rst. The round cleared the nets around
-it and started its second attempt, which was running when this record
-was written.
+it and started its second attempt, which routed (4,127, 530, 494, 15,
+2, 2 and 0 violations) and gave, on the flow's extraction::
+
+    ECO after routing
+    worst slack max 60.06
+    worst slack min -14.53
+
+No sign-off check was run on round 2's database.
 
 6 Partition's own checks
 ========================
@@ -204,7 +210,7 @@ check-shift-false-path-chan``) and on the RTL (``make check-four-state``)::
 7 Not run
 =========
 
-The end of repair round 2, rounds 3 to 5 of the top, its whole sign-off
+Sign-off checks on repair round 2, rounds 3 to 5 of the top, its whole sign-off
 run, the own checks on the mended top (clock tree, flat timing, port
 window, IR sum, lane clock, integration timing, scan shift of the top,
 SLVT share), and a

@@ -31,8 +31,9 @@ mend_1 (`runs/mend_1.rst`) builds the mended design from RTL in a clean
 checkout. Its partition passes its whole sign-off run (SIGNOFF PASS, 25
 checks, row recorded in `runs/signoff.csv`) and its own scan-shift,
 shift false-path and four-state checks. Its top is routed with no
-violation and has been through repair round 1 of five; round 2 was in
-its second route attempt when this README was written. Round 1's
+violation and has been through repair rounds 1 and 2 of five; round 2
+routed in its second attempt and reads hold -14.5 ps on the flow's own
+extraction, not yet judged by sign-off. Round 1's
 timing, power and drop checks still miss hold (-73.5 ps at FF, 16
 endpoints), slew on two ring-clock pins, clock-pin slew, port skew and
 VSS drop (2.28% against 2.25%), each of a kind that a later round was
@@ -139,9 +140,9 @@ input; CI on a clean checkout.
 Open, with its figure in `signoff/pending` where a check measures it:
 
 - Sign-off of the mended design. Run mend_1 builds it from RTL (above);
-  the top has been through one of its five repair rounds, so the top is
-  signed off only on release 1.1's RTL. Once round 2's database exists,
-  `make top-eco3 top-eco4 top-eco5` goes on from it.
+  the top has been through two of its five repair rounds, so the top is
+  signed off only on release 1.1's RTL. `make top-eco3 top-eco4
+  top-eco5` goes on from round 2's database.
 - The bench's own 40 s bound on all runs together (`make bench`). On this
   machine, with a flow run beside it, the runs take 57 to 63 s, 18 to 21 s
   of it in run `ring`; the runs of release 1.1 took about 54 s under the
