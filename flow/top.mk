@@ -242,11 +242,19 @@ $(eval $(call eco_round,eco4,eco3,eco_valid_unlift.tcl,eco_wire.tcl eco_clock_wi
 # before the stage, 16.1 mV with it). So every SRAM lift stage far from
 # its driver is taken off the pin (eco_sram_relift.tcl) and put back
 # beside the driver, as are new ones (ECO_SRAM_LIFT_AT_DRIVER).
+# Since run mend_1 the round also moves each write port's valid register
+# that trails its data by over 20 ps on a core-tree leaf, with no lift stage
+# ahead of it, to a nearby leaf that comes with its data
+# (eco_valid_retap.tcl). On that run's third round u_stage5/u_port_pc0's
+# valid register came 52.3 ps after the port registers' mean arrival at SS
+# (sign-off's port skew, against 47.05 ps), and round 4 had no lift stage
+# to give back. Round 5 of run clean_1 ran without this fragment (commit
+# b5916d7).
 TOP_ECO5_SETTINGS  := $(TOP_ECO4_SETTINGS) ECO_SRAM_LIFT_AT_DRIVER=1
 eco5_ROUTE_THREADS := 12
 eco5_SHIFT_CORNERS := slow fast
 eco5_PINS          := flow/sheepshead_wds/eco_pins_4.txt
-$(eval $(call eco_round,eco5,eco4,eco_valid_unlift.tcl eco_sram_relift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO5_SETTINGS)))
+$(eval $(call eco_round,eco5,eco4,eco_valid_unlift.tcl eco_sram_relift.tcl,eco_valid_retap.tcl eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO5_SETTINGS)))
 
 TOP_FINAL_VARIANT := eco5
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
