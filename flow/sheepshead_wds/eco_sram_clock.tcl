@@ -23,15 +23,19 @@
 #
 # With ECO_SRAM_LIFT_AT_DRIVER as well, a pin's stage goes beside the driver
 # of the pin's net rather than at the pin, and each pin that
-# eco_sram_relift.tcl took a stage from (::sram_relift_pins) gets one stage
-# again, whatever its arrival reads: the removal leaves its net without
-# extracted parasitics. On the clean build's fourth round a stage at the
-# pin put a strong buffer on a weakly fed row stub beside the SRAM.
+# eco_sram_relift.tcl took stages from (::sram_relift_pins) gets as many
+# again (::sram_relift_stages), whatever its arrival reads: the removal
+# leaves its net without extracted parasitics. On the clean build's fourth
+# round a stage at the pin put a strong buffer on a weakly fed row stub
+# beside the SRAM.
 set sram_most_stages 2
 set sram_each_pin [expr {[info exists ::env(ECO_SRAM_EACH_PIN)] && $::env(ECO_SRAM_EACH_PIN)}]
 set ::sram_at_driver [expr {[info exists ::env(ECO_SRAM_LIFT_AT_DRIVER)] && $::env(ECO_SRAM_LIFT_AT_DRIVER)}]
 if {![info exists ::sram_relift_pins]} {
   set ::sram_relift_pins {}
+}
+if {![info exists ::sram_relift_stages]} {
+  set ::sram_relift_stages {}
 }
 
 proc sram_lift_location {pin} {
@@ -71,8 +75,10 @@ foreach inst [$::block getInsts] {
   if {$sram_each_pin} {
     set entries {}
     foreach pin $pins {
-      if {[get_full_name $pin] in $::sram_relift_pins} {
-        lappend entries [list $pin relift 1]
+      set pin_name [get_full_name $pin]
+      if {$pin_name in $::sram_relift_pins} {
+        lappend entries [list $pin relift \
+          [expr {[dict exists $::sram_relift_stages $pin_name] ? [dict get $::sram_relift_stages $pin_name] : 1}]]
       }
     }
     foreach entry $early_pins {
