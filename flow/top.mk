@@ -254,7 +254,7 @@ TOP_ECO5_SETTINGS  := $(TOP_ECO4_SETTINGS) ECO_SRAM_LIFT_AT_DRIVER=1
 eco5_ROUTE_THREADS := 12
 eco5_SHIFT_CORNERS := slow fast
 eco5_PINS          := flow/sheepshead_wds/eco_pins_4.txt
-$(eval $(call eco_round,eco5,eco4,eco_valid_unlift.tcl eco_sram_relift.tcl,eco_valid_retap.tcl eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO5_SETTINGS)))
+$(eval $(call eco_round,eco5,eco4,eco_valid_unlift.tcl eco_valid_retap.tcl eco_sram_relift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO5_SETTINGS)))
 
 TOP_FINAL_VARIANT := eco5
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)

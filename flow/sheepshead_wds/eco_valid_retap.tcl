@@ -2,8 +2,12 @@
 # eco_valid_retap.tcl  Write-port valid registers moved to an earlier leaf
 # ============================================================================
 
-# Sourced in a post-route repair among ECO_FRAGMENTS, ahead of the timing
-# repair, with the extracted parasitics read and ::block and ::micron set.
+# Sourced in a post-route repair among ECO_EARLY_FRAGMENTS, with the
+# extracted parasitics read and ::block and ::micron set. It removes no
+# cell, but it changes the pins of two nets, and these take an estimate
+# from the global route that follows. Sourced among ECO_FRAGMENTS, after
+# incremental routing had begun, its estimate of the two nets from
+# placement stopped run mend_1's round 5 with EST-0104 at the next edit.
 #
 # A write port's data registers hang on the port's gated clock, and its
 # valid register on a leaf of the core tree. On run mend_1's third round,
@@ -20,8 +24,8 @@
 # to the core-tree leaf within valid_reach um whose output arrival is
 # nearest the port's latest data register, if that leaf comes no earlier
 # than valid_lead ps before it and drives at most valid_fanout pins. The
-# valid register's launch moves earlier, and the hold repair that follows
-# in this session sees its scan successor and output.
+# valid register's launch moves earlier, and the hold repair of this
+# session sees its scan successor and output.
 set valid_trail  [expr {[info exists ::env(ECO_VALID_TRAIL)] ? $::env(ECO_VALID_TRAIL) : 20.0}]
 set valid_reach  40.0
 set valid_lead   10.0
@@ -101,15 +105,12 @@ foreach gate [get_cells -hierarchical -quiet */u_port_gate/u_icg] {
       [get_full_name $valid] [expr {$arrival - $data_high}]]
     continue
   }
-  set old_net [get_nets -of_objects $valid]
   set new_net [get_nets -of_objects $best]
   set iterm [sta::sta_to_db_pin $valid]
   $iterm disconnect
   $iterm connect [sta::sta_to_db_net $new_net]
-  est::estimate_parasitic_net $old_net
-  est::estimate_parasitic_net $new_net
-  lappend retapped [format "%s %.1f on %s to %.1f on %s (data up to %.1f)" [get_full_name $valid] \
-    $arrival [get_full_name $leaf] [get_property $valid arrival_max_rise] [get_full_name $best] $data_high]
+  lappend retapped [format "%s %.1f on %s to %s at %.1f (data up to %.1f)" [get_full_name $valid] \
+    $arrival [get_full_name $leaf] [get_full_name $best] $best_arrival $data_high]
 }
 utl::info FLW 120 [format "ECO: %d valid registers trailing their data by over %.1f ps moved to an earlier leaf: %s" \
   [llength $retapped] $valid_trail [join $retapped {; }]]
