@@ -256,6 +256,20 @@ eco5_SHIFT_CORNERS := slow fast
 eco5_PINS          := flow/sheepshead_wds/eco_pins_4.txt
 $(eval $(call eco_round,eco5,eco4,eco_valid_unlift.tcl eco_valid_retap.tcl eco_sram_relift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO5_SETTINGS)))
 
+# Round 6 repeats round 5 on its wires, for the SRAM read clocks that
+# round 5 left early. On run mend_1 the own clock-tree check read core skew
+# 107.4 ps at SS against 100 ps: u_stage6/u_ram_high's read clock came at
+# 415.8 ps and u_stage3/u_ram_high's at 421.2 ps (a diagnosis session on
+# sign-off's extraction, not derated), against 523.3 ps for the latest
+# partition register. Their stages, moved beside the driver in round 5,
+# drive the long wire to the pin harder, and brought the pins no later.
+# A second stage beside the driver, behind the first, adds its delay.
+TOP_ECO6_SETTINGS  := $(TOP_ECO5_SETTINGS)
+eco6_ROUTE_THREADS := 12
+eco6_SHIFT_CORNERS := slow fast
+eco6_PINS          := flow/sheepshead_wds/eco_pins_4.txt
+$(eval $(call eco_round,eco6,eco5,eco_valid_unlift.tcl eco_valid_retap.tcl eco_sram_relift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO6_SETTINGS)))
+
 TOP_FINAL_VARIANT := eco5
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
 
