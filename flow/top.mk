@@ -264,7 +264,12 @@ $(eval $(call eco_round,eco5,eco4,eco_valid_unlift.tcl eco_valid_retap.tcl eco_s
 # partition register. Their stages, moved beside the driver in round 5,
 # drive the long wire to the pin harder, and brought the pins no later.
 # A second stage beside the driver, behind the first, adds its delay.
-TOP_ECO6_SETTINGS  := $(TOP_ECO5_SETTINGS)
+# The round also holds the ring outputs against the ring clock's mean
+# arrival over every ring register, partitions included
+# (eco_hold_ring_out.tcl): the own flat-timing check read ring_out_data[5]
+# at -5.6 ps of hold at FF on round 5, which sign-off passed.
+TOP_ECO6_SETTINGS  := $(subst eco_hold_port.tcl",eco_hold_port.tcl eco_hold_ring_out.tcl",$(TOP_ECO5_SETTINGS)) \
+                      ECO_RING_OUT_FLOOR=15 ECO_RING_INSERTION_FAST=34.2
 eco6_ROUTE_THREADS := 12
 eco6_SHIFT_CORNERS := slow fast
 eco6_PINS          := flow/sheepshead_wds/eco_pins_4.txt

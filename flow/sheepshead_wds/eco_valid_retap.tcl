@@ -13,8 +13,8 @@
 # valid register on a leaf of the core tree. On run mend_1's third round,
 # u_stage5/u_port_pc0's valid register hung on clkbuf_leaf_45_core_clk,
 # which comes behind three of the clock-tree stage's delay cells, at
-# 530.9 ps against 474.8 ps for the port's latest data register (SS, not
-# derated; a diagnosis session on sign-off's extraction). Sign-off's port
+# 530.9 ps against 474.8 ps for the port's latest data register (SS, with
+# the SDC's late derate; a diagnosis session on sign-off's extraction). Sign-off's port
 # skew read it 52.3 ps after the mean arrival of the port registers,
 # against 47.05 ps. No lift stage stands ahead of it, so
 # eco_valid_unlift.tcl leaves it alone.
