@@ -267,13 +267,18 @@ $(eval $(call eco_round,eco5,eco4,eco_valid_unlift.tcl eco_valid_retap.tcl eco_s
 # The round also holds the ring outputs against the ring clock's mean
 # arrival over every ring register, partitions included
 # (eco_hold_ring_out.tcl): the own flat-timing check read ring_out_data[5]
-# at -5.6 ps of hold at FF on round 5, which sign-off passed.
+# at -5.6 ps of hold at FF on round 5, which sign-off passed. And it moves
+# port registers more than 35 ps after the port registers' mean to an
+# earlier leaf (eco_port_retap.tcl): sign-off's port skew read
+# u_passthrough/return_stage1[180] 50.8 ps after the mean on round 5, on
+# the late leaf that round 5 had taken u_stage5/u_port_pc0's valid
+# register from.
 TOP_ECO6_SETTINGS  := $(subst eco_hold_port.tcl",eco_hold_port.tcl eco_hold_ring_out.tcl",$(TOP_ECO5_SETTINGS)) \
                       ECO_RING_OUT_FLOOR=15 ECO_RING_INSERTION_FAST=34.2
 eco6_ROUTE_THREADS := 12
 eco6_SHIFT_CORNERS := slow fast
 eco6_PINS          := flow/sheepshead_wds/eco_pins_4.txt
-$(eval $(call eco_round,eco6,eco5,eco_valid_unlift.tcl eco_valid_retap.tcl eco_sram_relift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO6_SETTINGS)))
+$(eval $(call eco_round,eco6,eco5,eco_valid_unlift.tcl eco_valid_retap.tcl eco_port_retap.tcl eco_sram_relift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO6_SETTINGS)))
 
 TOP_FINAL_VARIANT := eco5
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
