@@ -205,10 +205,28 @@ own cells, without the partitions and SRAMs.
      - 3,158.4
    * - mend_1
      - top
-     - repair round 1, sign-off's slack, clocks, electrical, power and ir checks; round 2 routed, hold -14.5 ps on the flow's extraction, not judged by sign-off
+     - repair round 1, sign-off's slack, clocks, electrical, power and ir checks
      - +22.6
      - 0
      - -73.5 (16 endpoints)
      - 0 (14.56%)
      - not run
      - not recorded
+   * - mend_1
+     - top
+     - repair round 3, sign-off's slack, clocks, electrical, power and ir checks (fails port skew)
+     - +54.8
+     - 0
+     - +8.6
+     - not recorded
+     - not run
+     - not recorded
+   * - mend_1
+     - top
+     - repair round 5, whole sign-off run (fails port skew; own checks miss core skew and one flat hold)
+     - +58.0
+     - 0
+     - +18.5 at SS, +8.9 at FF (func), +9.8 at FF (shift)
+     - not recorded
+     - 0
+     - 5,605.6

@@ -14,8 +14,9 @@ release 1.1 (commits ca82a08 and 49351c6). The layout of release 1.1 was
 not on the machine, so no ECO on it was possible, and run mend_1 builds
 the mended design from RTL. It runs the steps of ``make signoff`` on a
 fresh clone with an empty build folder, on 8 threads (the top's repair
-rounds route on 14, 14, 12, 12 and 12): ``make chan-final chan-views``,
-then ``make top-final``, then both whole sign-off runs and the own checks.
+rounds route on 14, 14, 12, 12, 12 and 12): ``make chan-final
+chan-views``, then ``make top-final``, then both whole sign-off runs and
+the own checks.
 
 The run was started three times:
 
@@ -191,7 +192,160 @@ it and started its second attempt, which routed (4,127, 530, 494, 15,
     worst slack max 60.06
     worst slack min -14.53
 
-No sign-off check was run on round 2's database.
+Sign-off's timing, power and drop checks on round 2 (``-D variant=eco2``,
+same checks as round 1)::
+
+    PASS  power        12 of 12 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        hold/func/SS: -0.001531 ns, cmd_pc[5] to u_command/chan_cmd_pc[5]; 2 of 15560 endpoints miss
+                       hold/func/FF: -0.002324 ns, u_passthrough/return_stage1[225] to u_stage6/u_port_pc1/wp_data[53] SI;
+                       3 of 15560 endpoints miss (the same in shift at FF); setup +60.1 ps
+    PASS  ir           drop/VSS 2.163 %, drop/VDD 1.591 % (at most 2.25)
+    FAIL  clocks       port_skew/func/SS/core_clk: 0.052139 ns (at most 0.04705), u_stage5/u_port_pc0/wp_valid
+                       at 0.4957, mean 0.4435; 4 of 1762 port registers over
+                       slew/func/TT: 70.66 ps (at most 60), u_stage7/write_addr[0]; 2 of 6182 pins over
+
+Round 2's supply straps took the VSS drop from 2.28% to 2.16%.
+
+Round 3 (variant eco3), 70 minutes, from its own log::
+
+    ECO before repair
+    worst slack max 60.06
+    worst slack min -14.53
+    ECO: core clock window 442.7-540.4 ps (slow, derated), top registers up to 530.8
+    ECO: 7 clock leaf buffers added
+    ECO: 15 shift-mode hold ends took 15 delay cells
+    ECO: 1 long wires given a repeater halfway
+    ECO: 0 SRAM clock stages added on 0 SRAMs or pins ahead of 442.7 ps (slow, derated)
+    ECO: 250 cells on 250 ends from input ports under 20 ps
+    ECO: 464 cells new, resized or moved, 919 nets to route
+    ECO after routing
+    worst slack max 60.79
+    worst slack min 8.80
+
+It routed in one attempt (1,614, 257, 239, 7, 4, 4 and 0 violations).
+Its timing, power and drop checks::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        45 of 45 items passed (setup +54.8 ps at SS; hold +8.6 ps at FF in func, +10.1 ps in shift)
+    PASS  power        12 of 12 items passed
+    PASS  ir           drop/VSS 2.164 %, drop/VDD 1.595 %
+    FAIL  clocks       port_skew/func/SS/core_clk: 0.052254 ns (at most 0.04705), u_stage5/u_port_pc0/wp_valid
+                       at 0.4958, mean 0.4435; 4 of 1762 port registers over
+                       (clock-pin slew at TT now 50.2 ps)
+
+A timing session on that check's extraction (SS, late derate) put the
+valid register of u_stage5/u_port_pc0 at 530.9 ps and the port's data
+registers at 473.2 to 474.8 ps. The valid register hangs on
+``clkbuf_leaf_45_core_clk``, behind three delay cells that the clock-tree
+stage put in its branch; no lift stage of an earlier round stands ahead
+of it. Four other valid registers trailed their data by 29 to 31 ps in
+the same way. Round 4's eco_valid_unlift.tcl gives back lift stages only,
+so it could not mend this, and round 5 was given eco_valid_retap.tcl
+(commits adb7540 and 574af50): each valid register that trails its
+port's data by over 20 ps on a core-tree leaf moves to the leaf within
+40 um that comes nearest its data.
+
+Round 4 (variant eco4), 66 minutes: no valid register behind lift stages
+trailed (0 stages removed), 10 SRAM clock stages were added at the read
+clock pins of 9 SRAMs (two on u_stage6/u_ram_check's, at 424.5 ps), and
+827 nets around the listed pins were cleared before routing. It routed
+in one attempt (1,948, 236, 189, 4 and 0 violations) and reads setup
++60.8 ps and hold +9.0 ps on the flow's extraction.
+Its timing, power and drop checks fail as round 4 of run clean_1 did, on
+a stage at an SRAM pin by the west die edge, and on the same port skew as
+round 3::
+
+    PASS  power, electrical, slack (setup +55.7 ps, hold +8.4 ps)
+    FAIL  ir           drop/VSS: 2.2937 % (at most 2.25), 16.1 mV at u_stage0/u_ram_low/eco_sram_lift28021 (7.614, 234.9)
+    FAIL  clocks       port_skew/func/SS/core_clk: 0.05231 ns (at most 0.04705), u_stage5/u_port_pc0/wp_valid
+
+Round 5 (variant eco5) stopped twice in its repair session before it ran
+through:
+
+- ``[ERROR FLW-0114] ECO: SRAM lift buffer u_stage6/u_ram_check/eco_sram_lift28026
+  does not drive one SRAM pin alone``. Round 4 had given that read clock
+  two stages, and eco_sram_relift.tcl took only single stages off a pin.
+  It now removes the whole chain, and eco_sram_clock.tcl gives the pin as
+  many stages again beside the driver (commit 48eeece).
+- ``[ERROR EST-0104] inconsistent parasitics state``, at every buffer that
+  followed eco_valid_retap.tcl, which had estimated its two changed nets
+  from placement after incremental routing had begun. It now runs among
+  the early fragments and estimates nothing itself (commit 574af50).
+
+From its own log::
+
+    ECO before repair
+    worst slack max 60.78
+    worst slack min 9.02
+    ECO: 0 lift stages removed ahead of 0 valid registers trailing their data by over 20.0 ps
+    ECO: 5 valid registers trailing their data by over 20.0 ps moved to an earlier leaf:
+      u_stage0/u_port_pc0 499.6 to 471.3, u_stage0/u_port_pc1 499.4 to 471.3, u_stage2/u_port_pc0 492.4 to 462.7,
+      u_stage2/u_port_pc1 492.8 to 462.2, u_stage5/u_port_pc0 530.9 to 478.9 (leaf output arrivals)
+    ECO: 9 SRAM lift buffers removed from the pins (one a chain of 2)
+    ECO: 10 SRAM clock stages added on 9 SRAMs or pins ahead of 445.9 ps (slow, derated), each beside its driver
+    ECO: 29 cells new, resized or moved, 63 nets to route
+    ECO after repair, before routing (new nets without parasitics)
+    worst slack max 60.78
+    worst slack min 10.09
+
+It routed in one attempt (2,134, 225, 151 and 0 violations) and reads
+setup +60.8 ps and hold +10.0 ps on the flow's extraction. Its whole
+sign-off run (``signoff run signoff/sheepshead_wds.toml -j 10 --record``,
+65 minutes beside the own checks and round 6) gives::
+
+    SIGNOFF FAIL sheepshead_wds (not signed off): 27 passed; failed: clocks;
+      not applicable: lock, frozen, antenna, rebuilt, faults, record
+    FAIL  clocks       port_skew/func/SS/core_clk: 0.050758 ns (at most 0.04705),
+                       u_passthrough/return_stage1[180] at 0.4941, mean 0.4434; 3 of 1762 port registers over
+
+Every other check passes: setup +58.0 ps at SS; hold +18.5 ps at SS,
++8.9 ps at FF in func and +9.8 ps in shift; slew 286.9 ps; clock-pin slew
+50.1 ps at TT; IR drop 2.09% VSS and 1.64% VDD; power 210.0 mW; DRC (258
+rules), LVS, equivalence, gate simulation of all 12 runs, bench, coverage
+and mutants (29 of 30 and 19 of 20 caught). Its lock check found no lock
+folder beside the clone; ``signoff run ... --only lock`` with the locked
+limits beside it passes at both levels (2 of 2 items each). The record
+check wrote its figures to the clone's ``runs/signoff.csv``; they are not
+entered here, since the run failed.
+
+The three port registers over, return_stage1[180] to [182], hang on
+``clkbuf_leaf_45_core_clk``, the late leaf that round 5 took
+u_stage5/u_port_pc0's valid register from. The mean moved by 0.1 ps.
+
+The own checks on round 5's netlist and sign-off extraction::
+
+    clock_tree    FAIL at SS: core skew 107.4 ps (100 allowed), earliest an SRAM read clock at 415.8 ps,
+                  latest u_chan7 at 523.3 ps, insertion 523.3 ps; FF passes, 83.6 ps
+    flat_timing   func SS setup +39.1, hold +18.5; shift SS hold +18.5; shift FF hold +9.8 (all pass)
+                  func FF FAIL: hold -5.6 ps, u_ring_node/ring_out_data[5] to ring_out_data[5]
+    port_window   PASS at SS and FF
+    lane_clock    PASS, 8 lanes at SS and FF
+    integration_timing  PASS at SS and FF (TSV hold at least 26.7 ps, lane-input hold 61.0 ps)
+    shift_false_path, slvt_share, util_channels, top-check (27 passed)  PASS
+
+The earliest SRAM read clocks are u_stage6/u_ram_high's (415.8 ps) and
+u_stage3/u_ram_high's (421.2 ps): their round-5 stages beside the driver
+drive the long wire to the pin harder and bring the pin no later. The
+ring output is timed from the ring clock's mean arrival, which the flat
+check takes over every ring register, partitions included (302.1 ps at
+FF), and sign-off over those it sees (a top register at 196.4 ps); its
+register hangs on an early ring leaf at 166.7 ps.
+
+Round 6 (variant eco6, commits cc410d7, 5dccd47 and fdd7dce) repeats
+round 5 on its wires with two more fragments: eco_port_retap.tcl moves
+port registers more than 35 ps after the port registers' mean to an
+earlier leaf, and eco_hold_ring_out.tcl gives ring outputs delay cells
+against an estimate of the flat mean. From its own log::
+
+    ECO: port register mean 469.4 ps over 1505 registers; 3 more than 35.0 ps after it moved to an earlier leaf:
+      u_passthrough/return_stage1[180] to [182], 529.2 ps on clkbuf_leaf_45_core_clk to clkbuf_leaf_42_core_clk at 481.1
+    ECO: 2 SRAM clock stages added on 2 SRAMs or pins ahead of 445.9 ps (slow, derated):
+      u_stage3/u_ram_high/u_sram/rclk 442.3, u_stage6/u_ram_high/u_sram/rclk 436.6
+    ECO: ring mean 295.8 ps at FF estimated; 4 ring outputs under 15.0 ps took delay cells:
+      ring_out_data[5] -6.4 (1), ring_out_data[3] 13.6 (1), ring_out_data[1] -1.5 (1), scan_out[31] 3.2 (1)
+
+Round 6 was routing when this record was written.
 
 6 Partition's own checks
 ========================
@@ -210,14 +364,13 @@ check-shift-false-path-chan``) and on the RTL (``make check-four-state``)::
 7 Not run
 =========
 
-Sign-off checks on repair round 2, rounds 3 to 5 of the top, its whole sign-off
-run, the own checks on the mended top (clock tree, flat timing, port
-window, IR sum, lane clock, integration timing, scan shift of the top,
-SLVT share), and a
-single uninterrupted ``make signoff``. The chain was set to stop after
-round 2, since round 3 could not end within the working time. ``make
-top-final`` starts again from round 1; to go on from round 2's database,
-run ``make top-eco3 top-eco4 top-eco5``.
+Round 6's route, its sign-off checks and its own checks; a sign-off of
+the top that passes; the hand-off views, port report and integration
+timing rebuilt from the mended top; and a single uninterrupted ``make
+signoff``. The scan-shift simulation of round 5's top was started and had
+not ended when this record was written. The final variant of the flow
+and of the top's sign-off configuration stays eco5 until round 6 is
+judged; to go on from round 5's database, run ``make top-eco6``.
 
 CI on a clean clone of commit a02dd8c passed in 21 min 0 s, with the flow
 and the partition's sign-off beside it.

@@ -30,15 +30,15 @@ partition outline is held at its frozen 40 x 129.06 um (e423a64). Run
 mend_1 (`runs/mend_1.rst`) builds the mended design from RTL in a clean
 checkout. Its partition passes its whole sign-off run (SIGNOFF PASS, 25
 checks, row recorded in `runs/signoff.csv`) and its own scan-shift,
-shift false-path and four-state checks. Its top is routed with no
-violation and has been through repair rounds 1 and 2 of five; round 2
-routed in its second attempt and reads hold -14.5 ps on the flow's own
-extraction, not yet judged by sign-off. Round 1's
-timing, power and drop checks still miss hold (-73.5 ps at FF, 16
-endpoints), slew on two ring-clock pins, clock-pin slew, port skew and
-VSS drop (2.28% against 2.25%), each of a kind that a later round was
-written for. Rounds 3 to 5, the top's whole sign-off run and the own
-checks on the top have not run.
+shift false-path and four-state checks. Its top went through repair
+rounds 1 to 5. The whole sign-off run of round 5 passes 27 checks and
+fails one item of clocks: port skew at SS, three pass-through registers
+on one late clock leaf up to 50.8 ps after the port registers' mean
+arrival, against 47.05 ps. The own checks on round 5 miss core skew
+through the hierarchy (107.4 ps at SS against 100 ps, from two SRAM read
+clocks) and flat hold at FF on one ring output (-5.6 ps against the ring
+clock's mean over every ring register). Repair round 6 was written for
+these three misses and was routing at this commit; it is not yet judged.
 
 The figures in the table below are those of run clean_1, on the RTL of
 release 1.1, except where a row names run mend_1. The block at this
@@ -51,7 +51,11 @@ The top's figures below come from the whole sign-off run of run clean_1's
 final top (repair round 5, variant eco5) and the own checks on its
 netlist and parasitics, made in the session that entered them, with the
 scripts of commit bb67f5a (round 5) on the databases of the rounds
-before, on the RTL of release 1.1. The partition's figures come from its
+before, on the RTL of release 1.1. Since then round 5 also moves trailing
+write-port valid registers to an earlier clock leaf and takes a chain of
+two SRAM lift stages off a pin as one (commits adb7540, 48eeece and
+574af50), and round 6 is new (cc410d7, 5dccd47, fdd7dce); run clean_1's
+rounds run with the scripts of commit b5916d7. The partition's figures come from its
 whole sign-off run in run mend_1, on commit e423a64 with the crossing
 names of commit a02dd8c (the RTL is that of commit 49351c6).
 The IR sum of both levels and the flat timing rows are run clean_1's.
@@ -139,10 +143,13 @@ input; CI on a clean checkout.
 
 Open, with its figure in `signoff/pending` where a check measures it:
 
-- Sign-off of the mended design. Run mend_1 builds it from RTL (above);
-  the top has been through two of its five repair rounds, so the top is
-  signed off only on release 1.1's RTL. `make top-eco3 top-eco4
-  top-eco5` goes on from round 2's database.
+- Sign-off of the mended design. Run mend_1 builds it from RTL (above).
+  Its top's round 5 misses port skew at sign-off, and core skew through
+  the hierarchy and one ring output's flat hold at FF in the own checks
+  (`runs/mend_1.rst`, section 5). Round 6 (`make top-eco6`, from round
+  5's database) was written for these misses; until it is judged, the
+  flow's final variant stays eco5, and the top is signed off only on
+  release 1.1's RTL.
 - The bench's own 40 s bound on all runs together (`make bench`). On this
   machine, with a flow run beside it, the runs take 57 to 63 s, 18 to 21 s
   of it in run `ring`; the runs of release 1.1 took about 54 s under the
