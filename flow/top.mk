@@ -280,7 +280,7 @@ eco6_SHIFT_CORNERS := slow fast
 eco6_PINS          := flow/sheepshead_wds/eco_pins_4.txt
 $(eval $(call eco_round,eco6,eco5,eco_valid_unlift.tcl eco_valid_retap.tcl eco_port_retap.tcl eco_sram_relift.tcl,eco_wire.tcl eco_clock_wire.tcl eco_slew.tcl eco_sram_clock.tcl,0,$(TOP_ECO6_SETTINGS)))
 
-TOP_FINAL_VARIANT := eco5
+TOP_FINAL_VARIANT := eco6
 TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_NAME)/$(TOP_FINAL_VARIANT)
 
 top-final:
@@ -290,6 +290,7 @@ top-final:
 	$(MAKE) top-eco3
 	$(MAKE) top-eco4
 	$(MAKE) top-eco5
+	$(MAKE) top-eco6
 
 # ----------------------------------------------------------------------------
 # Reports and checks

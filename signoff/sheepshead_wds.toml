@@ -13,13 +13,13 @@ patience = 3
 # Build outputs
 # ----------------------------------------------------------------------------
 
-# The final database is the fifth post-route repair's (variant eco5), made
-# from the fourth (eco4), the third (eco3), the second (eco2), the first
-# (eco) and the routed one (base), which also holds the synthesized
-# netlist.
+# The final database is the sixth post-route repair's (variant eco6), made
+# from the fifth (eco5), the fourth (eco4), the third (eco3), the second
+# (eco2), the first (eco) and the routed one (base), which also holds the
+# synthesized netlist.
 [vars]
 flow    = "build/sheepshead_wds/results/asap7/sheepshead_wds"
-variant = "eco5"
+variant = "eco6"
 views   = "build/wds_chan/views"
 chan    = "build/wds_chan/results/asap7/wds_chan/base"
 stage   = "6_final"
