@@ -345,7 +345,10 @@ against an estimate of the flat mean. From its own log::
     ECO: ring mean 295.8 ps at FF estimated; 4 ring outputs under 15.0 ps took delay cells:
       ring_out_data[5] -6.4 (1), ring_out_data[3] 13.6 (1), ring_out_data[1] -1.5 (1), scan_out[31] 3.2 (1)
 
-Round 6 was routing when this record was written.
+It routed in one attempt (1,912 violations after the first pass, 12
+before the last, 0 after it) and reads setup +44.9 ps and hold +10.1 ps
+on the flow's extraction. Commit 3485f89 makes it the final variant of
+the flow and of the top's sign-off configuration.
 
 6 Partition's own checks
 ========================
@@ -364,13 +367,11 @@ check-shift-false-path-chan``) and on the RTL (``make check-four-state``)::
 7 Not run
 =========
 
-Round 6's route, its sign-off checks and its own checks; a sign-off of
-the top that passes; the hand-off views, port report and integration
-timing rebuilt from the mended top; and a single uninterrupted ``make
-signoff``. The scan-shift simulation of round 5's top was started and had
-not ended when this record was written. The final variant of the flow
-and of the top's sign-off configuration stays eco5 until round 6 is
-judged; to go on from round 5's database, run ``make top-eco6``.
+Round 6's sign-off run and its own checks (started, not ended when this
+record was written); a sign-off of the top that passes; the hand-off
+views and port report rebuilt from the mended top; and a single
+uninterrupted ``make signoff``. The scan-shift simulation of round 5's top
+passed all 32 chains (``scan_shift PASS: 32 chains``).
 
 CI on a clean clone of commit a02dd8c passed in 21 min 0 s, with the flow
 and the partition's sign-off beside it.

@@ -37,8 +37,9 @@ on one late clock leaf up to 50.8 ps after the port registers' mean
 arrival, against 47.05 ps. The own checks on round 5 miss core skew
 through the hierarchy (107.4 ps at SS against 100 ps, from two SRAM read
 clocks) and flat hold at FF on one ring output (-5.6 ps against the ring
-clock's mean over every ring register). Repair round 6 was written for
-these three misses and was routing at this commit; it is not yet judged.
+clock's mean over every ring register). Repair round 6, written for these
+three misses, routed with no violation and is the flow's final variant
+(eco6); its sign-off run and own checks had not ended at this commit.
 
 The figures in the table below are those of run clean_1, on the RTL of
 release 1.1, except where a row names run mend_1. The block at this
@@ -147,8 +148,8 @@ Open, with its figure in `signoff/pending` where a check measures it:
   Its top's round 5 misses port skew at sign-off, and core skew through
   the hierarchy and one ring output's flat hold at FF in the own checks
   (`runs/mend_1.rst`, section 5). Round 6 (`make top-eco6`, from round
-  5's database) was written for these misses; until it is judged, the
-  flow's final variant stays eco5, and the top is signed off only on
+  5's database), the final variant since commit 3485f89, was written for
+  these misses and is not yet judged, so the top is signed off only on
   release 1.1's RTL.
 - The bench's own 40 s bound on all runs together (`make bench`). On this
   machine, with a flow run beside it, the runs take 57 to 63 s, 18 to 21 s
