@@ -230,3 +230,12 @@ own cells, without the partitions and SRAMs.
      - not recorded
      - 0
      - 5,605.6
+   * - mend_1
+     - top
+     - repair round 6, whole sign-off run, SIGNOFF PASS
+     - +33.3
+     - 0
+     - +18.5 at SS, +8.7 at FF (both modes)
+     - not recorded
+     - 0
+     - 5,606.7

@@ -350,6 +350,38 @@ before the last, 0 after it) and reads setup +44.9 ps and hold +10.1 ps
 on the flow's extraction. Commit 3485f89 makes it the final variant of
 the flow and of the top's sign-off configuration.
 
+Its whole sign-off run (``signoff run signoff/sheepshead_wds.toml -j 12
+--record``, 50 minutes beside the own checks, with the locked limits
+beside the clone) gives::
+
+    SIGNOFF PASS sheepshead_wds: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+    setup    +33.3 ps at SS (rdret_in[182] to u_passthrough/return_stage1[182])
+    hold     +18.5 ps at SS, +14.6 ps at TT, +8.7 ps at FF in func, +9.7 ps at FF in shift
+    slew     289.6 ps at SS (320 allowed); clock-pin slew 50.1 ps at TT (60 allowed)
+    port skew, core clock   26.6 ps at SS, 22.0 ps at TT, 21.5 ps at FF (47.05 allowed)
+    IR drop  2.09% VSS, 1.64% VDD (2.25 allowed)
+    power    210.0 mW; DRC (258 rules), LVS, equivalence, gate simulation, bench, coverage, mutants pass
+
+The own checks on round 6's netlist and sign-off extraction all pass::
+
+    clock_tree    core insertion 523.3 ps and skew 97.9 ps at SS (earliest a top register at 425.4 ps,
+                  SRAMs from 425.7 ps), 342.7 ps and 83.6 ps at FF
+    flat_timing   func: setup +12.4 ps at SS, hold +18.5 ps at SS and +8.7 ps at FF;
+                  shift: hold +18.5 ps at SS and +9.7 ps at FF
+    port_window   PASS at SS and FF; spread 12.9 to 21.8 ps at SS, 5.8 to 15.5 ps at FF;
+                  at least 66.9 ps of setup and 26.6 ps of hold margin
+    lane_clock    8 lanes, insertion 191.2 ps and skew 12.2 ps at SS, 114.5 ps and 15.0 ps at FF
+    integration_timing  TSV setup 66.9 ps and hold 26.6 ps, lane-input hold 61.0 ps, credit hold 62.8 ps
+    ir_sum        1.91% VDD, 2.32% VSS (3% allowed)
+    slvt_share    15.5% partition, 12.3% top, 14.8% of the whole
+    util_channels, top-check (27 passed), shift_false_path  PASS
+
+The flat setup of +12.4 ps at SS is on u_passthrough/return_stage1[182],
+whose capture clock round 6 moved 48 ps earlier; sign-off reads +33.3 ps
+on the same end.
+
 6 Partition's own checks
 ========================
 
@@ -367,11 +399,10 @@ check-shift-false-path-chan``) and on the RTL (``make check-four-state``)::
 7 Not run
 =========
 
-Round 6's sign-off run and its own checks (started, not ended when this
-record was written); a sign-off of the top that passes; the hand-off
-views and port report rebuilt from the mended top; and a single
-uninterrupted ``make signoff``. The scan-shift simulation of round 5's top
-passed all 32 chains (``scan_shift PASS: 32 chains``).
+The scan-shift simulation of round 6's top had not ended when this
+record was written (round 5's passed all 32 chains: ``scan_shift PASS:
+32 chains``). The hand-off views and port report were not rebuilt from
+the mended top, and a single uninterrupted ``make signoff`` was not made.
 
 CI on a clean clone of commit a02dd8c passed in 21 min 0 s, with the flow
 and the partition's sign-off beside it.

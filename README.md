@@ -18,10 +18,10 @@ ASAP7 as eight hardened channel partitions (`wds_chan`) under the top
 
 ![Top level after routing: eight partitions along the south edge, the crossbar band above them, three SRAMs above each partition and the write-port clusters at the north edge](runs/layout_top.png)
 
-The picture is the final top of run clean_1 (repair round 5), made by
+The picture is the final top of run mend_1 (repair round 6), made by
 `make layout-picture`.
 
-**Status: release 1.1 is signed off; the mended design is not yet.**
+**Status: the mended design is signed off at both levels (run mend_1).**
 Release 1.1 (tag `v1.1`, commit b0aef61) passed sign-off at both levels
 on the databases of run clean_1 (`runs/clean_1.rst`). Since then three RTL
 defects and the partition's scan pin script have been mended, each with a
@@ -29,38 +29,32 @@ test that fails before the mend (commits ca82a08 and 49351c6), and the
 partition outline is held at its frozen 40 x 129.06 um (e423a64). Run
 mend_1 (`runs/mend_1.rst`) builds the mended design from RTL in a clean
 checkout. Its partition passes its whole sign-off run (SIGNOFF PASS, 25
-checks, row recorded in `runs/signoff.csv`) and its own scan-shift,
-shift false-path and four-state checks. Its top went through repair
-rounds 1 to 5. The whole sign-off run of round 5 passes 27 checks and
-fails one item of clocks: port skew at SS, three pass-through registers
-on one late clock leaf up to 50.8 ps after the port registers' mean
-arrival, against 47.05 ps. The own checks on round 5 miss core skew
-through the hierarchy (107.4 ps at SS against 100 ps, from two SRAM read
-clocks) and flat hold at FF on one ring output (-5.6 ps against the ring
-clock's mean over every ring register). Repair round 6, written for these
-three misses, routed with no violation and is the flow's final variant
-(eco6); its sign-off run and own checks had not ended at this commit.
+checks) and its own scan-shift, shift false-path and four-state checks.
+Its top went through six repair rounds after routing. The whole sign-off
+run of round 6, the final variant (eco6, commit 3485f89), gives SIGNOFF
+PASS with 29 checks passed, and the rows of both levels are recorded in
+`runs/signoff.csv`. The own checks on round 6 pass (clock tree, flat
+timing, port window, lane clock, integration timing, IR sum, floorplan,
+SLVT share, channels, shift false path); its scan-shift simulation had
+not ended at this commit, and round 5's passed all 32 chains.
 
-The figures in the table below are those of run clean_1, on the RTL of
-release 1.1, except where a row names run mend_1. The block at this
-commit is signed off only when run mend_1's top passes its whole
-sign-off run.
+The figures in the table below are those of run mend_1 (the partition,
+and the top's round 6 with the scripts of commit fdd7dce), except where a
+row names run clean_1, whose figures are on the RTL of release 1.1.
 
 ## Targets and measured results
 
-The top's figures below come from the whole sign-off run of run clean_1's
-final top (repair round 5, variant eco5) and the own checks on its
-netlist and parasitics, made in the session that entered them, with the
-scripts of commit bb67f5a (round 5) on the databases of the rounds
-before, on the RTL of release 1.1. Since then round 5 also moves trailing
-write-port valid registers to an earlier clock leaf and takes a chain of
-two SRAM lift stages off a pin as one (commits adb7540, 48eeece and
-574af50), and round 6 is new (cc410d7, 5dccd47, fdd7dce); run clean_1's
-rounds run with the scripts of commit b5916d7. The partition's figures come from its
-whole sign-off run in run mend_1, on commit e423a64 with the crossing
-names of commit a02dd8c (the RTL is that of commit 49351c6).
-The IR sum of both levels and the flat timing rows are run clean_1's.
-Each row names the run that gave it, recorded under `runs/`.
+The top's figures come from the whole sign-off run of run mend_1's final
+top (repair round 6, variant eco6) and the own checks on its netlist and
+parasitics, made in the session that entered them. The partition's
+figures come from its whole sign-off run in run mend_1, on commit e423a64
+with the crossing names of commit a02dd8c (the RTL is that of commit
+49351c6). Run clean_1's rounds run with the scripts of commit b5916d7;
+since then round 5 also moves trailing write-port valid registers to an
+earlier clock leaf and takes a chain of two SRAM lift stages off a pin as
+one (commits adb7540, 48eeece and 574af50), and round 6 is new (cc410d7,
+5dccd47, fdd7dce). Each row names the run that gave it, recorded under
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -76,25 +70,25 @@ Each row names the run that gave it, recorded under `runs/`.
 | Partition IR drop | 0.75% | 0.27% VDD, 0.23% VSS | mend_1 |
 | Partition cells | about 20,000 (limit 40,000) | 17,698 placed | mend_1 |
 | Partition start utilization | 58% | 58.1% | mend_1, floorplan check |
-| Channels between partitions | 12 um or less | 11.84 um | clean_1, `make check-util-channels` |
-| Die outline | 416 x 260 um, 108,160 um2 | 416 x 260 um, held by the die-area goal and the floorplan check | clean_1 round 5, `make top-check` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, row recorded in `runs/signoff.csv` | clean_1 round 5 |
-| Top setup, sign-off extraction | not negative | met in both modes at SS, TT and FF, worst +20.0 ps at SS | clean_1 round 5 |
-| Top hold, sign-off extraction | not negative | met in both modes at SS, TT and FF, worst +4.5 ps at FF, +13.4 ps at SS | clean_1 round 5 |
-| Slew | 320 ps | met at SS, TT and FF, worst 283.5 ps | clean_1 round 5 |
-| Clock-pin slew at TT | 60 ps | met, worst 47.4 ps | clean_1 round 5 |
-| Port skew of the core clock's port registers | 5% of the period (47.05 ps) | 23.4 ps at SS, 21.9 ps at TT, 20.5 ps at FF | clean_1 round 5 |
-| Top IR drop | 2.25% | 1.59% VDD, 1.95% VSS | clean_1 round 5 |
-| IR drop of both levels per rail | 3% | 1.91% VDD, 2.24% VSS | clean_1 round 5, `make check-ir-sum` |
-| Core insertion and skew through the hierarchy | 595 ps, 100 ps | 542.2 ps and 97.6 ps at SS, 354.5 ps and 79.4 ps at FF | clean_1 round 5, `make check-clock-tree` |
-| Lane clock insertion and skew from the top's pins | 350 ps, 80 ps | 197.8 ps and 18.0 ps at SS, 113.8 ps and 14.6 ps at FF, every lane | clean_1 round 5, `make check-lane-clock` |
-| Flat timing across the hierarchy | not negative | met in both modes at SS and FF: setup +23.2 ps at SS, hold +7.9 ps at FF | clean_1 round 5, `make check-flat-timing` |
-| Write-port window at SS and FF | 350 ps before, 300 ps after | met, at least 66.5 ps of setup and 13.4 ps of hold margin | clean_1 round 5, `make check-port-window` |
-| Spread of 73 data pins per write port | 60 ps or less | 12.6 to 30.8 ps at SS, 7.3 to 18.2 ps at FF; worst pin rise-to-fall 4.5 ps | clean_1 round 5, `make check-port-window` |
-| Interfaces with the neighbours' black boxes | met | met at SS and FF: TSV window at least 66.5 ps setup and 13.4 ps hold, lane inputs 64.8 ps hold, credit 51.7 ps hold, no joined pin unconstrained | clean_1 round 5, `make integration-timing` |
-| Scan shift through every chain | every chain shifts | 32 chains pass on the final top, 3 on the partition | clean_1 round 5, `make check-scan-shift` |
-| SLVT share | 32% of cells or less | 14.5% partition, 12.2% top, 14.0% of the whole | clean_1 round 5, `make check-slvt-share` |
-| Top power on the workload | none stated | 210.8 mW, of which 184.1 mW in the partitions and SRAMs | clean_1 round 5 |
+| Channels between partitions | 12 um or less | 11.84 um | mend_1 round 6, `make check-util-channels` |
+| Die outline | 416 x 260 um, 108,160 um2 | 416 x 260 um, held by the die-area goal and the floorplan check | mend_1 round 6, `make top-check` |
+| Top sign-off, mended RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, row recorded in `runs/signoff.csv` | mend_1 round 6 |
+| Top setup, sign-off extraction | not negative | met in both modes at SS, TT and FF, worst +33.3 ps at SS | mend_1 round 6 |
+| Top hold, sign-off extraction | not negative | met in both modes at SS, TT and FF, worst +8.7 ps at FF, +18.5 ps at SS | mend_1 round 6 |
+| Slew | 320 ps | met at SS, TT and FF, worst 289.6 ps | mend_1 round 6 |
+| Clock-pin slew at TT | 60 ps | met, worst 50.1 ps | mend_1 round 6 |
+| Port skew of the core clock's port registers | 5% of the period (47.05 ps) | 26.6 ps at SS, 22.0 ps at TT, 21.5 ps at FF | mend_1 round 6 |
+| Top IR drop | 2.25% | 1.64% VDD, 2.09% VSS | mend_1 round 6 |
+| IR drop of both levels per rail | 3% | 1.91% VDD, 2.32% VSS | mend_1 round 6, `make check-ir-sum` |
+| Core insertion and skew through the hierarchy | 595 ps, 100 ps | 523.3 ps and 97.9 ps at SS, 342.7 ps and 83.6 ps at FF | mend_1 round 6, `make check-clock-tree` |
+| Lane clock insertion and skew from the top's pins | 350 ps, 80 ps | 191.2 ps and 12.2 ps at SS, 114.5 ps and 15.0 ps at FF, every lane | mend_1 round 6, `make check-lane-clock` |
+| Flat timing across the hierarchy | not negative | met in both modes at SS and FF: setup +12.4 ps at SS, hold +8.7 ps at FF | mend_1 round 6, `make check-flat-timing` |
+| Write-port window at SS and FF | 350 ps before, 300 ps after | met, at least 66.9 ps of setup and 26.6 ps of hold margin | mend_1 round 6, `make check-port-window` |
+| Spread of 73 data pins per write port | 60 ps or less | 12.9 to 21.8 ps at SS, 5.8 to 15.5 ps at FF; worst pin rise-to-fall 4.5 ps | mend_1 round 6, `make check-port-window` |
+| Interfaces with the neighbours' black boxes | met | met at SS and FF: TSV window at least 66.9 ps setup and 26.6 ps hold, lane inputs 61.0 ps hold, credit 62.8 ps hold, no joined pin unconstrained | mend_1 round 6, `make integration-timing` |
+| Scan shift through every chain | every chain shifts | 32 chains pass on the top of round 5 (round 6's simulation had not ended), 3 on the partition | mend_1 round 5, `make check-scan-shift` |
+| SLVT share | 32% of cells or less | 15.5% partition, 12.3% top, 14.8% of the whole | mend_1 round 6, `make check-slvt-share` |
+| Top power on the workload | none stated | 210.0 mW | mend_1 round 6 |
 
 The write-port spread is taken within one delay analysis, both edges
 pooled (Sheepshead-WDS Specification, section 9.2). Run top_eco_1's
@@ -133,24 +127,20 @@ frozen, with three defects mended after the freeze and a test for each;
 the constraints of both levels in both modes, with a proof behind the
 shift-mode false paths; the partition through routing to GDS with its
 views and a whole sign-off run that passes; the top routed to GDS and
-repaired five times after routing, with a whole sign-off run that passes
-(run clean_1); the core skew through the hierarchy (97.6 ps at SS); flat
-timing in both modes at both corners; the top's IR drop and the sum of
-both levels' drop per rail; the write-port window and spread (a balanced
-output stage); the neighbours' black-box views and the integration
-timing run; the hand-off views of both levels (`make handoff`), rebuilt
-from the final top; the project's own checks, each seen to fail on a bad
-input; CI on a clean checkout.
+repaired six times after routing, with a whole sign-off run that passes
+(run mend_1; run clean_1 for release 1.1); the core skew through the
+hierarchy (97.9 ps at SS); flat timing in both modes at both corners; the
+top's IR drop and the sum of both levels' drop per rail; the write-port
+window and spread (a balanced output stage); the neighbours' black-box
+views and the integration timing run; the hand-off views of both levels
+(`make handoff`), built from release 1.1's final top; the project's own
+checks, each seen to fail on a bad input; CI on a clean checkout.
 
 Open, with its figure in `signoff/pending` where a check measures it:
 
-- Sign-off of the mended design. Run mend_1 builds it from RTL (above).
-  Its top's round 5 misses port skew at sign-off, and core skew through
-  the hierarchy and one ring output's flat hold at FF in the own checks
-  (`runs/mend_1.rst`, section 5). Round 6 (`make top-eco6`, from round
-  5's database), the final variant since commit 3485f89, was written for
-  these misses and is not yet judged, so the top is signed off only on
-  release 1.1's RTL.
+- The hand-off views (`make handoff`), the port report and the hand-off
+  check come from run clean_1's top, on the RTL of release 1.1. They were
+  not rebuilt from run mend_1's final top.
 - The bench's own 40 s bound on all runs together (`make bench`). On this
   machine, with a flow run beside it, the runs take 57 to 63 s, 18 to 21 s
   of it in run `ring`; the runs of release 1.1 took about 54 s under the
