@@ -404,5 +404,7 @@ record was written (round 5's passed all 32 chains: ``scan_shift PASS:
 32 chains``). The hand-off views and port report were not rebuilt from
 the mended top, and a single uninterrupted ``make signoff`` was not made.
 
-CI on a clean clone of commit a02dd8c passed in 21 min 0 s, with the flow
-and the partition's sign-off beside it.
+CI (``.ci/run`` with an empty HOME and the locked limits beside it) on a
+clean clone of commit 16d6f29 passed in 11 min 2 s (rc=0), with the
+top's scan-shift simulation beside it. On commit a02dd8c it had passed in
+21 min 0 s, with the flow and the partition's sign-off beside it.
