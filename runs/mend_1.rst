@@ -106,8 +106,7 @@ DRC violations                        0               0
 ====================================  ==============  ==============
 
 Release 1.1's IR figures are run clean_1's. The worst hold end is in
-shift mode at FF. The partition's own scan-shift simulation was not run
-on this netlist.
+shift mode at FF. The partition's own checks are given in section 6.
 
 5 Top
 =====
@@ -377,10 +376,26 @@ The own checks on round 6's netlist and sign-off extraction all pass::
     ir_sum        1.91% VDD, 2.32% VSS (3% allowed)
     slvt_share    15.5% partition, 12.3% top, 14.8% of the whole
     util_channels, top-check (27 passed), shift_false_path  PASS
+    scan_shift    PASS: 32 chains (3,594 shift cycles; partition chains 3,338, 1,300 and 48 flops,
+                  top chains 24 to 29 875 flops, chain 30 876, chain 31 48)
+
+The scan-shift simulation (``make check-scan-shift-top`` in the clone)
+shifts a pattern through every chain of round 6's netlist with the
+partition's netlist on every instance and the functional logic running.
+Its first run was stopped before it ended; the run recorded here took
+53 minutes. Chain 31 ends at ``scan_out[31]``,
+behind the delay cell that round 6 added there.
 
 The flat setup of +12.4 ps at SS is on u_passthrough/return_stage1[182],
 whose capture clock round 6 moved 48 ps earlier; sign-off reads +33.3 ps
 on the same end.
+
+The ring clock tree of round 6 was read in a timing session on sign-off's
+netlist and extraction with the functional SDC, one session per corner,
+walking from ``ring_clk`` through its buffers to the 52 ring registers and
+the 8 partition pins (100 input pins on 41 nets). Its worst slew is
+246.3 ps at SS and 239.9 ps at FF, at ``eco_ring26069/A``, a repeater of
+repair round 1 (320 ps allowed).
 
 6 Partition's own checks
 ========================
@@ -399,10 +414,9 @@ check-shift-false-path-chan``) and on the RTL (``make check-four-state``)::
 7 Not run
 =========
 
-The scan-shift simulation of round 6's top had not ended when this
-record was written (round 5's passed all 32 chains: ``scan_shift PASS:
-32 chains``). The hand-off views and port report were not rebuilt from
-the mended top, and a single uninterrupted ``make signoff`` was not made.
+The hand-off views, the port report and the hand-off check were not
+rebuilt from the mended design, and a single uninterrupted ``make
+signoff`` was not made.
 
 CI (``.ci/run`` with an empty HOME and the locked limits beside it) on a
 clean clone of commit 16d6f29 passed in 11 min 2 s (rc=0), with the
