@@ -175,8 +175,9 @@ The findings, their fixes and the runs that cover them are listed below.
        pins, both edges pooled, at each corner, and the output stage must
        have balanced edges.
      - ``make check-port-window``, which pools both edges: open at SS in
-       run top_eco_1, met on run clean_1's final top (12.6 to 30.8 ps at
-       SS, 7.3 to 18.2 ps at FF). Its case is ``case-port-window``.
+       run top_eco_1, met on the final top, run mend_1's round 6 (12.9
+       to 21.8 ps at SS, 5.8 to 15.5 ps at FF). Its case is
+       ``case-port-window``.
    * - R20
      - A 520 x 208 um die has exactly 108,160 um2 and passes a goal on the
        die area alone.

@@ -19,12 +19,14 @@ Interface Specification, and the architecture and floorplan in the
 Sheepshead-WDS Specification.
 
 Figures in these notes that come from the layout name the run that made
-them. The final top is that of run clean_1 after its fifth post-route
-repair, and the partition that of run clean_1, which equals run
-chan_route_2 in every recorded figure. Both levels are signed off
-(SIGNOFF PASS). Figures that were not measured again on the final top
-still name the earlier top that gave them (runs top_eco_1 to top_eco_3,
-made on run top_route_2); those tops were not signed off.
+them. The final top is that of run mend_1 after its sixth post-route
+repair (variant eco6), and the partition that of run mend_1; both are
+built from the mended RTL. Both levels are signed off: sign-off gives
+SIGNOFF PASS at each, and every own check passes on them. Figures that
+were not measured again on the final top name the run that gave them:
+run clean_1, the signed-off top of release 1.1, on the RTL before three
+defects were mended, or runs top_eco_1 to top_eco_3, made on run
+top_route_2, which were not signed off.
 
 2 Outline and pins
 ==================
@@ -177,19 +179,17 @@ Both, per rail                  3%            21.0
 ==============================  ============  =========  ===================
 
 The drop is computed at the power of the testbench's workload. Each
-partition is loaded with the power of its own run (5.42 mW, run
-chan_route_2). Each SRAM is loaded with its Liberty's own power on the
-workload, about 5.85 mW (5.72 mW internal and 0.13 mW leakage, sign-off run
-of run top_eco_1), which is above the 3 mW per SRAM of the requirements, so
-no further SRAM power is added. That figure rests on the SRAM's typical-only
+partition is loaded with the power of its own sign-off run (5.53 mW, run
+mend_1). Each SRAM is loaded with its Liberty's own power on the workload,
+5.85 to 5.88 mW (5.72 mW internal and 0.13 mW leakage, sign-off run of the
+final top), which is above the 3 mW per SRAM of the requirements, so no
+further SRAM power is added. That figure rests on the SRAM's typical-only
 view (section 14).
 
-The partition measured 0.32% on VDD and 0.29% on VSS (run clean_1). The
-final top measures 1.59% on VDD and 1.95% on VSS against 2.25% (run
-clean_1, repair round 5), so the two levels add up to 1.91% and 2.24%
-against 3% (``make check-ir-sum``). Run top_eco_1 had measured 2.65% on
-VSS and 2.55% on VDD, before the northmost straps, at a load that still
-added 3 mW to each SRAM's Liberty power.
+The partition measures 0.27% on VDD and 0.23% on VSS against 0.75%, and
+the final top 1.64% on VDD and 2.09% on VSS against 2.25%, so the two
+levels add up to 1.91% and 2.32% against 3% (``make check-ir-sum``, run
+mend_1).
 
 4 Clocks
 ========
@@ -210,19 +210,19 @@ hold on every clock.
      - Source
      - Frequency
      - Insertion, skew
-     - Measured, run clean_1 (repair round 5)
+     - Measured on the final top
    * - ``core_clk``
      - base-die PLL
      - 1.0625 GHz
      - 595 ps, 100 ps
-     - at SS 444.6 to 542.2 ps, skew 97.6 ps, at FF 275.1 to 354.5 ps,
-       skew 79.4 ps
+     - at SS 425.4 to 523.3 ps, skew 97.9 ps, at FF 259.2 to 342.7 ps,
+       skew 83.6 ps
    * - ``lane_clk[i]``
      - forwarded with host lane i, any phase
      - 1.0625 GHz
      - 350 ps, 80 ps
-     - at SS 179.9 to 197.8 ps, skew 18.0 ps, at FF 99.1 to 113.8 ps,
-       skew 14.6 ps
+     - at SS 178.9 to 191.2 ps, skew 12.2 ps, at FF 99.5 to 114.5 ps,
+       skew 15.0 ps
    * - ``ring_clk``
      - register ring, asynchronous
      - 100 MHz
@@ -232,28 +232,28 @@ hold on every clock.
      - ``core_clk``, inverted and delayed at port k
      - 1.0625 GHz
      - window and spread at the pins (section 10)
-     - early edge 1,078 to 1,123 ps after the launching core edge at SS,
-       830 to 854 ps at FF
+     - early edge 1,044 to 1,089 ps after the launching core edge at SS,
+       808 to 849 ps at FF
 
 The core and lane figures come from ``make check-clock-tree`` on the
-sign-off extraction of run clean_1's final top, and the strobe edges from
-``make port-report`` on the same extraction.
+sign-off extraction of the final top, and the strobe edges from ``make
+check-port-window`` on the same extraction.
 
 4.2 Core clock
 --------------
 
 The budgets of the core-clock ports count from the mean arrival of
-``core_clk`` at the block's registers, which the sign-off run of run
-clean_1's final top reads as 456 ps at SS, 346 ps at TT and 283 ps at FF. The
+``core_clk`` at the block's port registers, which the sign-off run of the
+final top reads as 443.5 ps at SS, 336.0 ps at TT and 275.3 ps at FF. The
 registers that face these ports outside must be clocked at a matching
 insertion, or the difference comes off the port budget.
 
 Each strobe rises on the falling edge of ``core_clk``. The write-port
 window therefore assumes a high phase of half the period at the
 ``core_clk`` pin, and a high phase that is d ps longer or shorter moves
-every strobe edge by d ps against its data. Run clean_1's final top
-leaves at least 66.5 ps of setup and 13.4 ps of hold margin at SS for this
-and for jitter beyond the SDC's uncertainty.
+every strobe edge by d ps against its data. The final top leaves at least
+66.9 ps of setup and 26.6 ps of hold margin at SS for this and for jitter
+beyond the SDC's uncertainty.
 
 4.3 Lane, ring and scan clocks
 ------------------------------
@@ -462,25 +462,25 @@ whenever ``core_clk`` runs, and ``wp_valid`` marks the half beats.
 The spread is taken within one delay analysis at a time, over the late
 arrivals against the late strobe edge and over the early arrivals against
 the early strobe edge, and the larger counts (Sheepshead-WDS
-Specification, section 9.2). The final top of run clean_1 gives the
-figures below (``make check-port-window``, all 16 ports), with the
-balanced output stage (``INVx2`` and ``BUFx4`` on every data and check
-pin).
+Specification, section 9.2). The final top gives the figures below
+(``make check-port-window``, all 16 ports), with the balanced output stage
+(``INVx2`` and ``BUFx4`` on every data and check pin).
 
 =============================  ==================  ==================
 Item                           SS                  FF
 =============================  ==================  ==================
-Setup margin, worst pin        66.5 ps (port 8)    74.6 ps (port 8)
-Hold margin, worst pin         13.4 ps (port 12)   87.1 ps (port 13)
-Spread of 73 pins              12.6 to 30.8 ps     7.3 to 18.2 ps
-Rise to fall, worst pin        1.0 to 4.5 ps       0.6 to 0.8 ps
+Setup margin, worst pin        66.9 ps (port 7)    72.7 ps (port 8)
+Hold margin, worst pin         26.6 ps (port 8)    85.4 ps (port 12)
+Spread of 73 pins              12.9 to 21.8 ps     5.8 to 15.5 ps
+Rise to fall, worst pin        1.1 to 4.5 ps       0.6 to 0.8 ps
 =============================  ==================  ==================
 
 The window and the spread hold at both corners. ``make port-report``
-writes the window-and-spread report of all 16 ports at SS and FF, with
-the strobe edge, the earliest and latest arrival of each edge, the
-spread, each port's worst rise-to-fall difference and the setup and hold
-margins against the 350 ps and 300 ps window.
+(last run on run clean_1's top, section 15) writes the window-and-spread
+report of all 16 ports at SS and FF, with the strobe edge, the earliest
+and latest arrival of each edge, the spread, each port's worst
+rise-to-fall difference and the setup and hold margins against the 350 ps
+and 300 ps window.
 
 11 Pass-through bus
 ===================
@@ -497,16 +497,16 @@ they are part of the scan chains, so the neighbouring read path must ignore
 
 The block has full scan in 32 chains. Each chain holds the registers of one
 clock domain at one level, so no chain needs a lockup latch. The chains are
-these, with lengths from the routed netlists of runs chan_route_2 and
-top_eco_1.
+these, with lengths from the scan-shift simulation of the final netlists
+of both levels (run mend_1).
 
 ==========  ===========================  ===============  ==========
 Chain       Registers                    Shift clock pin  Flops
 ==========  ===========================  ===============  ==========
-3*i         ``u_chan<i>`` core domain    ``core_clk``     3,331
-3*i+1       ``u_chan<i>`` lane domain    ``lane_clk[i]``  1,291
+3*i         ``u_chan<i>`` core domain    ``core_clk``     3,338
+3*i+1       ``u_chan<i>`` lane domain    ``lane_clk[i]``  1,300
 3*i+2       ``u_chan<i>`` ring domain    ``ring_clk``     48
-24 to 30    top core domain              ``core_clk``     874 or 875
+24 to 30    top core domain              ``core_clk``     875 or 876
 31          top ring domain              ``ring_clk``     48
 ==========  ===========================  ===============  ==========
 
@@ -522,8 +522,8 @@ holds them steady while it shifts. Every clock gate is held open by
 Shift is the only timed test mode. A capture cycle, with ``scan_en`` low
 and ``scan_mode`` high, has no constraints of its own in this release.
 ``make check-scan-shift`` shifts a pattern through every chain of the final
-netlists with the functional logic running, and passed on all 32 chains of
-run top_eco_1 (``scan_shift PASS: 32 chains``).
+netlists with the functional logic running, and passes on all 32 chains of
+the final top (``scan_shift PASS: 32 chains``).
 
 13 Views
 ========
@@ -579,8 +579,9 @@ paths, as in the partition's views (section 13.3).
 with its netlist and SPEF at SS and FF, the top with the partition's
 netlist and SPEF on every instance. A name that the SDC or the SPEF cannot
 find, or an endpoint without a constraint, fails it. On run clean_1's
-final top all eight sessions passed, with no unmatched name and none of
-94,747 top endpoints unconstrained. The 16 ``wp_strobe`` outputs are the sources of
+views (release 1.1) all eight sessions passed, with no unmatched name and
+none of 94,747 top endpoints unconstrained. It was not run on views of the
+final top (section 15). The 16 ``wp_strobe`` outputs are the sources of
 their own generated clocks and are not counted as endpoints. It then
 compares the top's views with flat timing on every boundary arc (section
 13.3).
@@ -710,13 +711,14 @@ The top's own views are compared in the same way by ``make
 check-handoff``, with the hand-off SDC less its port delays and driving
 cells. Each output table is read at the SDC's load plus the view pin's own
 capacitance, which is the top's wire to the port and which a parent adds
-to the load. On run clean_1's final top at SS, the clock-to-output of
-``rdret_out``, ``wp_data``, ``wp_check`` and ``wp_valid`` agrees with flat
-timing within 2.7 ps. Lane-input hold reads 9.9 to 16.7 ps pessimistic
-(``lane_data``; ``lane_header`` 10.3 to 14.9 ps, ``lane_valid`` 10.5 to
-13.1 ps), against the check's bound of 10 ps, because the partition's
-view writes its lane checks for the 25 to 30 ps clock edges above and an
-ideal data edge. At FF every group is within its bound.
+to the load. On run clean_1's views (release 1.1) at SS, the
+clock-to-output of ``rdret_out``, ``wp_data``, ``wp_check`` and
+``wp_valid`` agrees with flat timing within 2.7 ps. Lane-input hold reads
+9.9 to 16.7 ps pessimistic (``lane_data``; ``lane_header`` 10.3 to
+14.9 ps, ``lane_valid`` 10.5 to 13.1 ps), against the check's bound of
+10 ps, because the partition's view writes its lane checks for the 25 to
+30 ps clock edges above and an ideal data edge. At FF every group is
+within its bound. The comparison was not run on views of the final top.
 
 13.4 Timing with the neighbours joined
 --------------------------------------
@@ -764,18 +766,18 @@ credit        8       ``lane_credit`` into the PHY, on ``core_clk``
 lane_reset    8       reset bound from the PHY's ``lane_rst_n`` (setup only)
 ============  ======  ==============================================================
 
-The final top of run clean_1 gives the figures below.
+The final top gives the figures below.
 
 =============  ======  ===============  ===============  =======================================
 Interface      Check   SS slack (ps)    FF slack (ps)    Worst pin at SS
 =============  ======  ===============  ===============  =======================================
-tsv_data       setup   66.5             74.6             ``u_tsv_driver8/wp_data[6]`` (port 8)
-tsv_data       hold    13.4             87.1             ``u_tsv_driver12/wp_data[54]`` (port 12)
-lane_input     setup   411.5            467.2            ``u_host_phy3/lane_valid``
-lane_input     hold    64.8             71.1             ``u_host_phy3/lane_data[122]``
-credit         setup   173.0            302.1            ``u_host_phy3/lane_credit``
-credit         hold    118.9            51.7             ``u_host_phy6/lane_credit``
-lane_reset     bound   864.3            897.8            ``u_host_phy7/lane_rst_n``
+tsv_data       setup   66.9             72.7             ``u_tsv_driver7/wp_data[48]`` (port 7)
+tsv_data       hold    26.6             85.4             ``u_tsv_driver8/wp_data[20]`` (port 8)
+lane_input     setup   420.5            474.1            ``u_host_phy6/lane_valid``
+lane_input     hold    61.0             66.7             ``u_host_phy0/lane_data[18]``
+credit         setup   173.6            304.3            ``u_host_phy7/lane_credit``
+credit         hold    132.2            62.8             ``u_host_phy2/lane_credit``
+lane_reset     bound   857.3            895.5            ``u_host_phy5/lane_rst_n``
 =============  ======  ===============  ===============  =======================================
 
 No joined pin is unconstrained at either corner, and the 120 reserved
@@ -812,15 +814,15 @@ every other cell. The figures below rest on it and are estimates:
   output registers
 - the SRAM inputs' hold requirement of 50 ps at every corner, and the hold
   buffers sized for it
-- the SRAMs' power, about 5.85 mW each on the workload, and so the drop in
+- the SRAMs' power, 5.85 to 5.88 mW each on the workload, and so the drop in
   the SRAM band (section 3.3)
 
 15 Open items
 =============
 
-The items below were open at hand-off, as of run clean_1's final top,
-which both sign-off runs pass. Those that the project's own checks
-measure stand in the pending list with their figures.
+The items below are open as of the final top (run mend_1, repair round 6)
+and its partition. Those that the project's own checks measure stand in
+the pending list with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -828,13 +830,20 @@ measure stand in the pending list with their figures.
 
    * - Item
      - State
+   * - Hand-off views
+     - The views of both levels (``make handoff``, section 13.1), the
+       window-and-spread report (``make port-report``) and the hand-off
+       check (``make check-handoff``) were last made from run clean_1's
+       databases, on the RTL of release 1.1, and were not rebuilt from the
+       final top and partition. The figures of sections 4, 10 and 13.4
+       come from the project's own checks on the final top.
    * - Lane-input hold of the top's view
-     - Up to 16.7 ps pessimistic against flat timing at SS, from the
-       partition's view (section 13.3). The view is safe there, but a
-       parent that times the lane inputs on it reads up to that much
-       less hold margin than flat timing gives.
+     - Up to 16.7 ps pessimistic against flat timing at SS on run
+       clean_1's views, from the partition's view (section 13.3). The view
+       is safe there, but a parent that times the lane inputs on it reads
+       up to that much less hold margin than flat timing gives.
    * - Hold margin at FF
-     - +4.5 ps at sign-off on the partition's views, +7.9 ps in flat
+     - +8.7 ps at sign-off on the partition's views, +8.7 ps in flat
        timing across the hierarchy; both pass.
    * - Rate at a 128-cycle lag
      - About 85% of full rate at WL = 8 (1,693 bursts per 1,000 cycles),

@@ -423,32 +423,56 @@ at SS (run top_route_2).
 4.6 Clock trees as built
 ------------------------
 
-After routing, five repair rounds moved the core tree on the extracted
-wires (run clean_1). Round 4 gave back the clock stages that round 2 had
-put ahead of three write-port valid registers already later than their
-data, lifted 161 early top leaves with the window taken to 90 ps, and
-lifted each early SRAM read clock on its own. Round 5 moved those SRAM
-stages from the SRAM pins to their drivers, since at the pin one stage
-split a long clock wire and came earlier instead of later, and another sat
-on a weakly fed row stub. ``make check-clock-tree`` on the sign-off
-extraction of the final top gives the arrivals below, in ps from the clock
-pin to the register clock pins.
+After routing, six repair rounds move the clock trees on the extracted
+wires, each on the final wires of the one before. Steps 6 to 8 above are
+the first round's. The later rounds add the steps below.
+
+- Round 2 moves the partitions' clock branch again, lifts top registers
+  that land ahead of the window (the span below the latest register of
+  the hierarchy in which every core clock pin is to land: 92 ps in round
+  1, 90 ps in round 2), splits clock leaves whose far pins see slow edges,
+  and lifts a write port whose output registers come ahead of the window
+  as a whole: its clock gate, valid register and strobe inverter take the
+  same stages, so that the strobe keeps its place against the data.
+- Round 3 takes the window to 93 ps, moves late leaf buffers one level up
+  the tree, splits clock leaves whose slew passes 62 ps at SS and buffers
+  their far groups halfway, gives long clock wires a repeater halfway, and
+  gives an SRAM whose clock pins come ahead of the window a buffer stage
+  on both.
+- Round 4 takes back the stages that round 2 put ahead of valid registers
+  already later than their port's data, lifts each early SRAM clock pin
+  on its own, and takes the window to 90 ps.
+- Round 5 puts every SRAM lift stage beside the driver of the SRAM's clock
+  wire rather than at the pin, since at the pin a stage split the long
+  wire and brought the pin earlier, and moves each write port's valid
+  register that trails its data by more than 20 ps to a leaf within 40 um
+  that comes with its data.
+- Round 6 repeats round 5 on round 5's wires, so an SRAM clock pin that
+  still comes ahead of the window takes a further stage beside its driver.
+  It adds two steps: each port register that comes more than 35 ps after
+  the port registers' mean arrival moves to an earlier leaf, and each ring
+  output with less than 15 ps of hold against the ring clock's mean
+  arrival gets a delay cell, which moves no clock.
+
+``make check-clock-tree`` on the sign-off extraction of the final top (run
+mend_1, round 6) gives the arrivals below, in ps from the clock pin to the
+register clock pins.
 
 ==========================  ===========================  ===========================
 Clock, registers            SS                           FF
 ==========================  ===========================  ===========================
-core_clk, SRAMs             444.6 to 513.2               288.2 to 349.9
-core_clk, top               452.9 to 527.5               275.1 to 334.9
-core_clk, partitions        453.3 to 542.2               286.3 to 354.5
-core_clk, whole hierarchy   skew 97.6                    skew 79.4
-lane_clk0 to lane_clk7      179.9 to 197.8, skew 18.0    99.1 to 113.8, skew 14.6
+core_clk, SRAMs             425.7 to 469.7               274.6 to 316.0
+core_clk, top               425.4 to 502.0               259.2 to 315.0
+core_clk, partitions        443.8 to 523.3               281.8 to 342.7
+core_clk, whole hierarchy   skew 97.9                    skew 83.6
+lane_clk0 to lane_clk7      178.9 to 191.2, skew 12.2    99.5 to 114.5, skew 15.0
 ==========================  ===========================  ===========================
 
-The core insertion meets 595 ps and the skew 100 ps at both corners. The
-SRAMs' read clocks still come first, 8.3 ps ahead of the earliest top
-register. Every core and ring clock pin is within the 60 ps slew limit at
-TT (worst 47.4 ps, sign-off's clocks check). The strobes as built are
-given in section 9.2.
+The core insertion meets 595 ps and the skew 100 ps at both corners. At SS
+the earliest clock pin is a top register's, 0.3 ps ahead of the earliest
+SRAM clock pin, and the latest a register of ``u_chan7``. Every core and
+ring clock pin is within the 60 ps slew limit at TT (worst 50.1 ps,
+sign-off's clocks check). The strobes as built are given in section 9.2.
 
 5 Flow control and rates
 ========================

@@ -33,10 +33,11 @@ checks) and its own scan-shift, shift false-path and four-state checks.
 Its top went through six repair rounds after routing. The whole sign-off
 run of round 6, the final variant (eco6, commit 3485f89), gives SIGNOFF
 PASS with 29 checks passed, and the rows of both levels are recorded in
-`runs/signoff.csv`. The own checks on round 6 pass (clock tree, flat
-timing, port window, lane clock, integration timing, IR sum, floorplan,
-SLVT share, channels, shift false path); its scan-shift simulation had
-not ended at this commit, and round 5's passed all 32 chains.
+`runs/signoff.csv`. Every own check on round 6 passes: scan shift through
+all 32 chains, clock tree, flat timing, port window, lane clock,
+integration timing, IR sum, floorplan, SLVT share, channels and shift
+false path. The hand-off views have not been rebuilt from it (listed
+under Open).
 
 The figures in the table below are those of run mend_1 (the partition,
 and the top's round 6 with the scripts of commit fdd7dce), except where a
@@ -86,7 +87,7 @@ one (commits adb7540, 48eeece and 574af50), and round 6 is new (cc410d7,
 | Write-port window at SS and FF | 350 ps before, 300 ps after | met, at least 66.9 ps of setup and 26.6 ps of hold margin | mend_1 round 6, `make check-port-window` |
 | Spread of 73 data pins per write port | 60 ps or less | 12.9 to 21.8 ps at SS, 5.8 to 15.5 ps at FF; worst pin rise-to-fall 4.5 ps | mend_1 round 6, `make check-port-window` |
 | Interfaces with the neighbours' black boxes | met | met at SS and FF: TSV window at least 66.9 ps setup and 26.6 ps hold, lane inputs 61.0 ps hold, credit 62.8 ps hold, no joined pin unconstrained | mend_1 round 6, `make integration-timing` |
-| Scan shift through every chain | every chain shifts | 32 chains pass on the top of round 5 (round 6's simulation had not ended), 3 on the partition | mend_1 round 5, `make check-scan-shift` |
+| Scan shift through every chain | every chain shifts | 32 chains pass on the top, 3 on the partition | mend_1 round 6, `make check-scan-shift` |
 | SLVT share | 32% of cells or less | 15.5% partition, 12.3% top, 14.8% of the whole | mend_1 round 6, `make check-slvt-share` |
 | Top power on the workload | none stated | 210.0 mW | mend_1 round 6 |
 
@@ -132,15 +133,15 @@ repaired six times after routing, with a whole sign-off run that passes
 hierarchy (97.9 ps at SS); flat timing in both modes at both corners; the
 top's IR drop and the sum of both levels' drop per rail; the write-port
 window and spread (a balanced output stage); the neighbours' black-box
-views and the integration timing run; the hand-off views of both levels
-(`make handoff`), built from release 1.1's final top; the project's own
-checks, each seen to fail on a bad input; CI on a clean checkout.
+views and the integration timing run; the project's own checks, each
+seen to fail on a bad input; CI on a clean checkout.
 
 Open, with its figure in `signoff/pending` where a check measures it:
 
-- The hand-off views (`make handoff`), the port report and the hand-off
-  check come from run clean_1's top, on the RTL of release 1.1. They were
-  not rebuilt from run mend_1's final top.
+- The hand-off views of both levels (`make handoff`), the port report
+  (`make port-report`) and the hand-off check (`make check-handoff`) were
+  last made from run clean_1's databases, on the RTL of release 1.1. They
+  were not rebuilt from run mend_1's final top and partition.
 - The bench's own 40 s bound on all runs together (`make bench`). On this
   machine, with a flow run beside it, the runs take 57 to 63 s, 18 to 21 s
   of it in run `ring`; the runs of release 1.1 took about 54 s under the
@@ -170,17 +171,23 @@ Open, with its figure in `signoff/pending` where a check measures it:
   runs at about 85%.
 - Timing and power of the SRAM rest on its typical-only view and are
   estimates.
-- One `make signoff` that runs through in one go. The chain takes about
-  8.5 hours, longer than one working session, and ran in parts (above).
+- One `make signoff` that runs through in one go. In run mend_1 the
+  partition took about 1.5 hours to GDS, the top about 3 hours through
+  detailed routing and 65 to 125 minutes for each of its six repair
+  rounds, and each whole sign-off run about an hour, by the times of
+  their logs: more than one working session. The chain ran in parts,
+  going on from saved databases.
 - The ring clock tree. It feeds each partition's ring clock pin, in the
   channel on the partition's west edge, from drivers in other channels,
   so its branches cross partitions. Its worst slew on the final top is
-  283.5 ps at `eco_ring25968/A` against 320 ps, after a repeater of
-  repair round 3 (runs/clean_1.rst, section 5); a trunk above the
-  partition row that drops into each channel is not built.
-- The top's hold margin at FF is small: +4.5 ps at sign-off, on the
-  partition's views, and +7.9 ps in flat timing across the hierarchy.
-  Both pass; no margin beyond the SDC's 8 ps hold uncertainty is left.
+  246.3 ps at SS and 239.9 ps at FF, at `eco_ring26069/A`, a repeater
+  of repair round 1, against 320 ps (runs/mend_1.rst, section 5); a
+  trunk above the partition row that drops into each channel is not
+  built.
+- The top's hold margin at FF is small: +8.7 ps at sign-off, on the
+  partition's views, and +8.7 ps in flat timing across the hierarchy
+  (run mend_1, round 6). Both pass, with little margin beyond the SDC's
+  8 ps hold uncertainty.
 
 ## Using the repository
 
@@ -221,7 +228,8 @@ Other targets:
 | `make top-eco2` | the second repair on the first one's final wires (`flow/sheepshead_wds/eco_final.tcl` and its fragments), routed incrementally, with the north supply straps |
 | `make top-eco3` | the third repair on the second one's final wires, with new nets estimated, long signal and clock wires given repeaters, the late clock leaves moved up, the SRAMs' clock pins lifted and a hold floor on input-port ends |
 | `make top-eco4` | the fourth repair on the third one's final wires: the write ports' valid registers lose the clock stages they did not need, each SRAM clock pin ahead of the core window is lifted on its own, and the window is 90 ps |
-| `make top-eco5` | the fifth repair, as the fourth, with each SRAM clock lift stage beside its driver rather than at the SRAM's pin; the final top |
+| `make top-eco5` | the fifth repair, as the fourth, with each SRAM clock lift stage beside its driver rather than at the SRAM's pin, and each write port's valid register that trails its data by over 20 ps moved to an earlier clock leaf |
+| `make top-eco6` | the sixth repair, as the fifth, with port registers more than 35 ps after the port registers' mean moved to an earlier clock leaf and ring outputs held to 15 ps of hold against the ring clock's mean; the final top, also made by `make top-final` |
 | `make top-outline top-check` | the floorplan check on the configured outline (in CI) and on the final top |
 | `make chan-signoff top-signoff` | a whole sign-off run of one level |
 | `make own-checks` | the project's own checks; `make check-cases` shows each failing on a bad input |
@@ -254,14 +262,15 @@ floorplan check of the final top.
 
 ## Releases
 
-Release 1.1 is tagged `v1.1` on the commit that brings this README. It
-is the first release of a signed-off block: both levels' whole sign-off
-runs give SIGNOFF PASS on the databases of run clean_1 (the top after
-repair round 5), every own check passes, and the hand-off (`make
-handoff`) was rebuilt from those databases: both levels' GDS, netlist,
-LEF, Liberty at SS, TT and FF, SPEF and resolved SDC, and the
-neighbours' black-box views. What stays open is listed above; the
-hand-off check's lane-input bound is the one project check that misses.
+Release 1.1 is tagged `v1.1` on commit b0aef61. It is the first release
+of a signed-off block: both levels' whole sign-off runs give SIGNOFF PASS
+on the databases of run clean_1 (the top after repair round 5), every own
+check passes, and the hand-off (`make handoff`) was rebuilt from those
+databases: both levels' GDS, netlist, LEF, Liberty at SS, TT and FF,
+SPEF and resolved SDC, and the neighbours' black-box views. In release
+1.1 the hand-off check's lane-input bound was the one project check that
+missed. No release has been tagged on the mended design, since its
+hand-off views have not been rebuilt.
 
 Release 1.0 is tagged `v1.0` on commit b713221. It was released from the
 best routed databases of that time, run top_eco_2, and **was not signed
@@ -270,6 +279,6 @@ slew on 6 pins, clock-pin slew on 3 pins and the core skew through the
 hierarchy (125.7 ps at SS against 100 ps).
 
 To rebuild: on a machine with the tools above, `make signoff` builds the
-partition, its views and the top from RTL to GDS, all five repair rounds
+partition, its views and the top from RTL to GDS, all six repair rounds
 included, runs both sign-off configurations and the own checks; `make
-handoff` then writes the hand-off views. It takes about 8.5 hours.
+handoff` then writes the hand-off views.
