@@ -419,6 +419,7 @@ rebuilt from the mended design, and a single uninterrupted ``make
 signoff`` was not made.
 
 CI (``.ci/run`` with an empty HOME and the locked limits beside it) on a
-clean clone of commit 16d6f29 passed in 11 min 2 s (rc=0), with the
-top's scan-shift simulation beside it. On commit a02dd8c it had passed in
+clean clone of commit 53aad5f passed in 10 min 42 s (rc=0) with nothing
+beside it, and on commit 16d6f29 in 11 min 2 s, with the top's
+scan-shift simulation beside it. On commit a02dd8c it had passed in
 21 min 0 s, with the flow and the partition's sign-off beside it.

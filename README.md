@@ -206,9 +206,9 @@ levels, the partition through global placement with its constraint, macro
 and supply checks and the floorplan check, and `signoff run --early` on the
 placed partition and on the top's synthesized netlist. The groups run side
 by side, and each prints its output whole when it ends. On a clean clone
-of commit a02dd8c with an empty HOME it took 21 min 0 s, with a layout
-run and a whole sign-off run beside it on the same 15 cores (429 s on
-commit e776ef3 beside the own checks alone).
+of commit 53aad5f with an empty HOME it took 10 min 42 s with nothing
+beside it, and on commit a02dd8c 21 min 0 s, with a layout run and a
+whole sign-off run beside it on the same 15 cores.
 
 Other targets:
 
