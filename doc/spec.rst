@@ -831,28 +831,27 @@ spread.
 
 As built, each strobe passes its inverter, an ``HB4xp67`` and an
 ``HB1xp67`` delay cell (99 ps at SS and 48 ps at FF together) and a
-``BUFx4`` driver. ``make check-port-window`` on the sign-off extraction of
-run top_eco_1 gives the figures below over all 16 ports, the strobe edge
-counted from the core edge that launches the data.
+``BUFx4`` driver, and every data, check and valid pin has the balanced
+output stage (``INVx2`` beside its register, ``BUFx4`` at the pin). ``make
+check-port-window`` on the sign-off extraction of the final top (run
+mend_1, repair round 6) gives the figures below over all 16 ports, the
+strobe edge counted from the core edge that launches the data.
 
 ==============================  ======================  ======================
 Item                            SS                      FF
 ==============================  ======================  ======================
-Strobe edge                     1,035.0 to 1,077.8 ps   806.4 to 836.2 ps
-Setup margin, worst pin         31.9 ps                 48.1 ps
-Hold margin, worst pin          38.3 ps                 92.3 ps
-Spread                          27.6 to 54.5 ps         11.3 to 27.0 ps
-Rise to fall, worst pin         7.2 to 8.4 ps           0.3 to 0.7 ps
+Strobe edge                     1,043.5 to 1,088.9 ps   808.1 to 848.8 ps
+Setup margin, worst pin         66.9 ps (port 7)        72.7 ps (port 8)
+Hold margin, worst pin          26.6 ps (port 8)        85.4 ps (port 12)
+Spread                          12.9 to 21.8 ps         5.8 to 15.5 ps
+Rise to fall, worst pin         1.1 to 4.5 ps           0.6 to 0.8 ps
 ==============================  ======================  ======================
 
-The window and the spread hold at both corners. Port 1 has the widest
-spread at SS (54.5 ps), set by its ``wp_valid`` pin, whose register is
-clocked behind the strobe's delay cells and launches up to 35 ps after the
-data registers. Taken across the analyses, the latest late against the
-earliest early arrival, the spread would be 76.3 to 102.7 ps at SS, of
-which 53.9 to 64.6 ps is a single pin's own late-to-early difference. The
-first pass reported that figure as the spread and took its per-pin part
-for a rising-to-falling difference.
+The window and the spread hold at both corners. Port 8 has the widest
+spread at SS (21.8 ps). Taken across the two analyses, the latest late
+against the earliest early arrival would give 61.2 to 71.4 ps at SS, of
+which 48.7 to 55.4 ps is a single pin's own late-to-early difference,
+the bound above that every pin shares with the strobe.
 
 10 Protocol models
 ==================
